@@ -100,9 +100,12 @@ cts-regfile: place-regfile
 	$(call stage,$(REGFILE)/6_cts.odb,$(REGFILE)/5_place.odb flow/scripts/top_cts.tcl $(TOP_STAGE_TCL), \
 	  $(TOP_STAGE_RUN) flow/scripts/top_cts.tcl 2>&1 | tee $(REGFILE)/6_cts.log)
 
+# The detailed router's passes can be capped while it does not converge
+TOP_ROUTE_PASSES ?= 64
+
 route-regfile: cts-regfile
 	$(call stage,$(REGFILE)/7_route.odb,$(REGFILE)/6_cts.odb flow/scripts/top_route.tcl $(TOP_STAGE_TCL), \
-	  $(TOP_STAGE_RUN) flow/scripts/top_route.tcl 2>&1 | tee $(REGFILE)/7_route.log)
+	  ROUTE_PASSES=$(TOP_ROUTE_PASSES) $(TOP_STAGE_RUN) flow/scripts/top_route.tcl 2>&1 | tee $(REGFILE)/7_route.log)
 
 final-regfile: route-regfile $(QUADRANT_GDS)
 	$(call stage,$(REGFILE)/final.gds,$(REGFILE)/7_route.odb $(QUADRANT_GDS) flow/scripts/top_finish.tcl $(TOP_STAGE_TCL), \

@@ -24,14 +24,16 @@ report_tns -digits 1
 
 # ------------------------------------------------------------ snapshot
 # Cells that keep their master and place are locked while the new and
-# resized ones are legalized, so that only their nets need new wires.
+# resized ones are legalized.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # ------------------------------------------------------------ repair
-global_route -start_incremental
+# The route still holds congestion, which would stop the incremental
+# global route, so it is allowed.
+global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 5
@@ -54,22 +56,25 @@ foreach inst [$block getInsts] {
 puts "ECO cells, new or resized: [llength $changed]"
 
 # ------------------------------------------------------------ reroute
+# Detailed routing of the repaired database stopped with connectivity
+# breaks on nets that repair had not touched, first on signal nets and,
+# with their wires taken away, on the clock tree's leaves (run 10). Every
+# wire but the supplies' is therefore taken away and the whole design is
+# routed again on the new guides.
 set touched 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-    }
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
   }
 }
 puts "Nets rerouted: $touched"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
+# Three passes, as in the route stage
 detailed_route \
   -output_drc $reports/8_eco_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter 2 \
   -verbose 1
 
 extract_parasitics -ext_model_file $rules

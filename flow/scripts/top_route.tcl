@@ -218,6 +218,7 @@ report_corners "Rerouted"
 repair_antennas -iterations 3
 check_antennas -report_file $reports/7_route_antennas_global.rpt
 write_guides $build_dir/7_route.guide
+write_db $build_dir/7_1_global_route.odb
 
 # ------------------------------------------------------------ detailed route
 # The router's result depends on its thread count, which is pinned so
