@@ -61,3 +61,21 @@ No.  Failing case                                                 Severity  Fix 
      clears the entry of a new load to the same register                    before a core reset, and the reset is held until none
                                                                             can arrive
 ===  ===========================================================  ========  ==========================================================  ==============================
+
+3. Floorplan change after the first routes
+==========================================
+
+The first routed quadrants failed on a case that the review had not
+worked through, and the floorplan was changed after RTL freeze. The
+change moves macros and supply straps only, so no interface, pipeline
+stage or test changes with it. It was not put through a separate review
+pass. The following table gives it in the form of the findings above.
+
+===  ===========================================================  ========  ==========================================================  ==============================
+No.  Failing case                                                 Severity  Fix                                                         Covered by
+===  ===========================================================  ========  ==========================================================  ==============================
+16   With a column of four banks for each lane pair, the read     Serious   Each lane pair's macros form a block of two columns and     Quadrant floorplan trials,
+     data of three banks, the ALU writeback and the load data               two tiers around one logic column, M5 straps every 3.312    runs 14 and 15
+     all pass the lowest bank, and detailed routing stalls                  um, placement density 0.50
+     there with about 34,000 violations
+===  ===========================================================  ========  ==========================================================  ==============================

@@ -576,11 +576,15 @@ outline is fixed at RTL freeze from the synthesized areas.
 ------------
 
 A control strip along the quadrant's north edge holds the dispatch
-input, the arbiter and the collector request state. Below it are four
-lane-pair slices, each with its four bank macros in a column facing the
-slice's logic, its crossbar and collector slots, and its part of the
-operand output register above the south pins. The slices keep the 1,024
-read-data bits local.
+input, the arbiter and the collector request state. Below it, the
+sixteen bank macros stand in four columns and four tiers. The four
+macros of a lane pair form a block of two columns and two tiers around
+one logic column, which also holds that lane pair's crossbar and
+collector slots: lane pairs 0 and 1 on the west side, 2 and 3 on the
+east, the even pair of each side in the lower tiers. A lane pair's 256
+read-data bits then stay in its logic column and pass at most one
+macro. A band along the south edge holds the operand output register
+and the ALU writeback registers, above the south pins.
 
 A quadrant routes signals on M1 to M6 and uses only two of every three
 M6 tracks. The third is left to the top, and the quadrant's abstract
@@ -635,20 +639,22 @@ Core area               17,926.3 um2           Sum of the above at 53%
 Core height             205.200 um             760 rows, from h
 Core width              87.696 um              Area over height, up to a multiple of 0.432 um
 Die                     89.856 x 207.360 um    1.08 um margins, height 1,080 x 0.192 um
-Macro columns           1.080, 36.558,         Slices 0 to 3, west edge of each column,
-                        44.928, 80.406 um      orientations MY, R0, MY, R0
-Column pitch            34.560 um              16 x 2.16 um, on the row grid with pins on
+Macro columns           1.080, 36.558,         West edge of each column, orientations
+                        44.928, 80.406 um      MY, R0, MY, R0
+Tier pitch              34.560 um              16 x 2.16 um, on the row grid with pins on
                                                M4 tracks
-Column bottom           45.360 um              Row 164, above the slot and operand band
+Lowest tier             45.360 um              Row 164, above the operand band
+Bank b, lane pair p     column 2 (p / 2) +     Lane pairs 0 and 1 west, 2 and 3 east
+                        b mod 2, tier 2 (p
+                        mod 2) + b / 2
 Macro halo              1.08 x 0.54 um         Pin access at the sides, rows above and below
 ======================  =====================  ===============================================
 
 Columns 0 and 3 stand on the core's west and east edges and columns 1
-and 2 back to back in the middle, so that every macro's pins face its
-slice's logic and every row beside a macro is about 25 um long, which
-keeps a tap in reach. The collector slots, crossbar selects and operand
-register of each lane pair are kept in the band below its column, so
-that only the 256 read-data bits of a slice run down the column.
+and 2 back to back in the middle, so that every macro's pins face a
+logic column and every row beside a macro is about 27 um long, which
+keeps a tap in reach. No cell is fenced, and global placement aims at a
+density of 0.50, so that the cells spread over the logic columns.
 
 The quadrant's M6 tracks lie 0.016 um and 0.080 um above every multiple
 of 0.192 um from its die origin, and the track 0.144 um above it is the
@@ -660,7 +666,7 @@ supply grid is given in the following table.
 Layer                   Shapes
 ======================  ================================================================
 M1, M2                  Rails on every row boundary
-M5                      VDD and VSS straps 0.12 um wide, 1.104 um apart, every 2.208 um
+M5                      VDD and VSS straps 0.12 um wide, 1.656 um apart, every 3.312 um
 M6                      VDD on a first and VSS on a second quadrant track, single
                         track (0.032 um), every 3.072 um, all supply pins
 ======================  ================================================================

@@ -37,6 +37,22 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Hold        Overflow   D
 8      detailed route, three   +41.3 (c)   0.0 (c)      -18.2 (c)   2,139 (d)  28,206  57%
        passes, stopped
 9      detailed placement      +1.7        0.0          1,051       23,463     -       55%
+10     detailed placement      +3.2        0.0          1,090       24,844     -       55%
+10     clock tree              +0.5        0.0          +9.6 ps     4,852 (d)  -       not read
+10     detailed route, three   +26.8 (c)   0.0 (c)      -17.4 (c)   4,852 (d)  34,020  not read
+       passes, stopped
+10     ECO, whole design       +26.8 (c)   0.0 (c)      +5.0 (c)    4,852 (d)  33,907  57%
+       rerouted, three passes
+11     detailed placement      +2.5        0.0          687         46,523     -       55%
+12     detailed placement      +5.1        0.0          1,075       23,134     -       55%
+13     detailed placement      +3.5        0.0          1,259       12,862     -       55%
+14     clock tree              +0.8        0.0          +9.9 ps     1,435 (d)  -       not read
+14     detailed route, three   not read    not read     not read    1,435 (d)  35,851  not read
+       passes, stopped
+15     detailed placement      +1.8        0.0          1,121       7,290      -       55%
+15     clock tree              -13.4       -0.044       +10.0 ps    233 (d)    -       not read
+15     detailed route, three   not read    not read     not read    233 (d)    18,151  not read
+       passes, eight threads
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
 (a) Ten rounds, with 5% of M3 and M5 held back. (b) On the global
@@ -45,7 +61,9 @@ still holds its router violations, shorts among them, so only an estimate.
 (d) Ten rounds, with 15% of M3 and 5% of M5 held back.
 
 Runs 1 and 2 report global placement. Run 6 tried exclusive fences and
-was not carried on. The records are listed in the following table.
+was not carried on. Runs 11 to 15 try other floorplans on run 10's
+netlist, and run 14 places exactly as run 13. The records are listed
+in the following table.
 
 =============================  ===============================================
 Record                         Subject
@@ -57,11 +75,13 @@ Record                         Subject
 ``quadrant_route.rst``         Runs 5 to 9: clock tree, routing, fences, the
                                debug read, sign-off of run 7, supply stacks,
                                raised columns
+``quadrant_floorplan.rst``     Runs 10 to 15: the first pass rebuilt, macro
+                               arrangements, supply stacks and density
 ``bench_mutants.rst``          Mutants that the bench cannot see
 ``check_floorplan.rst``        The floorplan check on a damaged database
 =============================  ===============================================
 
-``quadrant_place.png`` shows the placed quadrant of run 8: macros in
+``quadrant_place.png`` shows the placed quadrant of run 10: macros in
 green, flip-flops in blue, other cells in grey and the M6 supply straps
 in red. ``quadrant_route.png`` shows its routed GDS, drawn layers M2 to
 M6 alone.
@@ -106,5 +126,5 @@ Record                         Subject
                                and detailed routing
 =============================  ===============================================
 
-``regfile_5_place.png`` shows the placed top of run 3: quadrants in
+``regfile_5_place.png`` shows the placed top of run 5: quadrants in
 pink, uniform macros in green and the top's cells in grey.

@@ -111,19 +111,25 @@ make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.192
 make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.080 -y_pitch 0.192
 
 # ------------------------------------------------------------ macros
-# Each lane-pair slice holds the column of its four bank macros. Columns 0
-# and 3 stand on the core's west and east edges and columns 1 and 2 back
-# to back in the middle, so every macro faces its slice's logic and every
-# row beside a macro is about 25 um wide.
+# Each lane pair's four bank macros form a block of two columns and two
+# tiers around one logic column, lane pairs 0 and 1 in the west half and
+# 2 and 3 in the east, the lower pair of each half at the bottom. The read
+# data of a lane pair then stays in its own logic column and passes at
+# most one macro on the way to its slots. Columns 0 and 3 stand on the
+# core's west and east edges and columns 1 and 2 back to back in the
+# middle, so every macro faces logic and every row beside a macro is
+# about 27 um wide.
 set macro_width  8.360
 set macro_height 33.600
 
 # A pitch of 2.16 um keeps each macro on the row grid, and its pins on M4
 # tracks. Row 164 is on both grids and leaves a 44 um band along the south
-# edge for the slots and the operand register.
-set column_pitch  [expr {ceil($macro_height / 2.16) * 2.16}]
-set column_bottom [expr {$margin + 164 * $row_height}]
-set core_middle   [expr {$margin + floor($core_width / 2 / $site_width) * $site_width}]
+# edge for the operand register and the ALU writeback. No cell is fenced.
+# The placers did not enforce inclusive regions (runs 7 and 14), and
+# exclusive ones overflowed the global route (run 6).
+set tier_pitch  [expr {ceil($macro_height / 2.16) * 2.16}]
+set tier_bottom [expr {$margin + 164 * $row_height}]
+set core_middle [expr {$margin + floor($core_width / 2 / $site_width) * $site_width}]
 set column_x [list \
   $margin \
   [expr {$core_middle - ceil($macro_width / $site_width) * $site_width}] \
@@ -138,12 +144,14 @@ foreach macro [$block getInsts] {
     continue
   }
   if {![regexp {g_bank\\?\[(\d)\\?\]\.g_pair\\?\[(\d)\\?\]} [$macro getName] -> bank pair]} {
-    error "macro [$macro getName] belongs to no lane-pair slice"
+    error "macro [$macro getName] belongs to no bank and lane pair"
   }
+  set column [expr {2 * ($pair / 2) + $bank % 2}]
+  set tier   [expr {2 * ($pair % 2) + $bank / 2}]
   place_macro \
     -macro_name  [$macro getName] \
-    -location    [list [lindex $column_x $pair] [expr {$column_bottom + $bank * $column_pitch}]] \
-    -orientation [lindex $column_orient $pair] \
+    -location    [list [lindex $column_x $column] [expr {$tier_bottom + $tier * $tier_pitch}]] \
+    -orientation [lindex $column_orient $column] \
     -exact
   $macro setPlacementStatus FIRM
   incr placed
@@ -151,41 +159,6 @@ foreach macro [$block getInsts] {
 if {$placed != 16} {
   error "$placed macros placed, 16 expected"
 }
-
-# ------------------------------------------------------------ operand fences
-# The collector slots, crossbar selects and operand register of each lane
-# pair are fenced into the band below its slice. Only the 256 read-data
-# bits of a slice then run down the column, not the 2,304 slot bits of the
-# quadrant. The fences are inclusive, so other cells may share the band.
-set band_top   [expr {$column_bottom - 0.54}]
-set pair_width [expr {$core_width / 4}]
-for {set pair 0} {$pair < 4} {incr pair} {
-  set fence($pair) [odb::dbRegion_create $block "operands_$pair"]
-  $fence($pair) setRegionType INCLUSIVE
-  set left [expr {$margin + $pair * $pair_width}]
-  odb::dbBox_create $fence($pair) \
-    [expr {round($left * $dbu)}] [expr {round($margin * $dbu)}] \
-    [expr {round(($left + $pair_width) * $dbu)}] [expr {round($band_top * $dbu)}]
-}
-
-# Slot bit k holds source k/256 and lane (k mod 256)/32, operand bit k lane
-# k/96, and select bit k lane pair (k/4) mod 4.
-set fenced 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {u_collector\.slot\\?\[(\d+)\\?\]} $name -> bit]} {
-    set pair [expr {($bit % 256) / 64}]
-  } elseif {[regexp {^u_output\.operand_data\\?\[(\d+)\\?\]} $name -> bit]} {
-    set pair [expr {$bit / 192}]
-  } elseif {[regexp {^u_crossbar\.select\\?\[(\d+)\\?\]} $name -> bit]} {
-    set pair [expr {($bit / 4) % 4}]
-  } else {
-    continue
-  }
-  $fence($pair) addInst $inst
-  incr fenced
-}
-puts "Fenced $fenced slot, select and operand flops"
 
 # ------------------------------------------------------------ pins
 # Pins stand on tracks, spread evenly over their span of the edge.

@@ -35,10 +35,13 @@ if {$floating > 0} {
 }
 
 # ------------------------------------------------------------ placement
+# A target density of 0.60 packed about 23 pins into each square micron
+# where the through traffic passes, and detailed routing stalled there
+# (run 14). At 0.50 the cells spread over the logic area.
 global_placement \
   -timing_driven \
   -routability_driven \
-  -density 0.60
+  -density 0.50
 
 estimate_parasitics -placement
 report_worst_slack -max

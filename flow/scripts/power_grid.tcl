@@ -18,13 +18,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------ core grid
 # M1 and M2 follow the rows, and M5 carries the straps. The rails are so
 # resistive that the drop is set by the rail length between straps, so
-# the M5 straps are narrow and close: every 2.208 um, with the other net
-# midway, each strap on an M5 track.
+# the M5 straps are narrow and close: every 3.312 um, with the other net
+# midway, each strap on an M5 track. Straps every 2.208 um left a third
+# more stacks, and a quarter of the router's violations lay against them
+# (run 14).
 define_pdn_grid -name quadrant -voltage_domains CORE
 
 add_pdn_stripe -grid quadrant -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid quadrant -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid quadrant -layer M5 -width 0.12 -spacing 0.984 -pitch 2.208 -offset 0.852
+add_pdn_stripe -grid quadrant -layer M5 -width 0.12 -spacing 1.536 -pitch 3.312 -offset 0.852
 
 add_pdn_connect -grid quadrant -layers {M1 M2}
 
