@@ -3,15 +3,15 @@ quadrant,bench_cycles,2792
 quadrant,bench_dispatch_rate_pct,100
 quadrant,bench_merged_dispatch_rate_pct,75.19
 quadrant,bench_operand_latency_cycles,5
-quadrant,cell_area_um2,5631.8
+quadrant,cell_area_um2,5599.08
 quadrant,core_area_um2,17995.2
 quadrant,die_area_um2,18632.5
 quadrant,excepted_endpoints,0
 quadrant,exceptions,2
-quadrant,hold_slack_ns,-0.082832
+quadrant,hold_slack_ns,-0.023435
 quadrant,period_ns,0.943
-quadrant,power_mw,109.224
-quadrant,setup_slack_ns,-0.549453
-quadrant,synth_cells,35657
+quadrant,power_mw,109.053
+quadrant,setup_slack_ns,-0.583383
+quadrant,synth_cells,35413
 quadrant,timed_endpoints,27440
-quadrant,wire_length_um,624064
+quadrant,wire_length_um,618806
