@@ -375,9 +375,8 @@ record as its reason. Neither was run.
 11. Sign-off on the run 10 GDS
 ==============================
 
-Run 10 (``runs/quadrant_floorplan.rst``) is the first quadrant since
-run 8 to go through every stage of the flow, the ECO included, to GDS
-and views. The ECO repaired 264 cells, took away every wire but the
+Run 10 (``runs/quadrant_floorplan.rst``) is the first quadrant to go
+through every stage of the flow, the ECO included, to GDS and views. The ECO repaired 264 cells, took away every wire but the
 supplies' and routed again in three passes, which left 33,907 router
 violations against the route stage's 34,020. ``signoff run
 signoff/quadrant.toml --record`` then ran on it in full, with eight
