@@ -106,11 +106,18 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Drop        Overflow   D
 4      global route            -834.8 (a)  -283.1 (a)   not run     0          -       not read
 4      detailed route, one     -874.2 (b)  -325.9 (b)   not run     0          20,402  not read
        pass, ten threads
+5      detailed placement      -8.4 (c)    -0.011 (c)   1.31%       not run    -       not read
+5      clock tree              -24.0       -0.174       not run     -          -       not read
+5      global route, repaired  -536.8 (a)  -46.7 (a)    not run     0          -       not read
+5      detailed route, first   not read    not read     not run     0          22,475  not read
+       of two passes
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
-(a) On the router's wires, before repair, with both corners loaded. (b)
+(a) On the router's wires, with both corners loaded, for run 4 before
+repair and for run 5 after repair and the last incremental route. (b)
 On extracted wires of a route that still holds its violations and leaves
-32 clock delay nets unrouted, so only an estimate.
+32 clock delay nets unrouted, so only an estimate. (c) Run 5 with the
+quadrants' clock-tree views, at the start of its clock tree stage.
 
 Run 4 takes its quadrant views from the routed quadrant, timed with its 
 tree. Its hold after the tree was -92.0 ps at FF. The records are listed
@@ -124,6 +131,8 @@ Record                         Subject
 ``regfile_place_03.rst``       Placed quadrant views: timing, loop and drop
 ``regfile_route.rst``          Run 4: views with the tree, clock tree, global
                                and detailed routing
+``regfile_run_05.rst``         Run 5: rebuilt on quadrant run 10's clock-tree
+                               views, global route and repair
 =============================  ===============================================
 
 ``regfile_5_place.png`` shows the placed top of run 5: quadrants in

@@ -1,0 +1,90 @@
+=================================
+Top Rebuilt on Quadrant Run 10
+=================================
+
+1. Build
+========
+
+Run 5 rebuilt the top from synthesis, because the build cache had been
+lost. It takes the quadrant's views from the clock-tree database of
+quadrant run 10 (``QUADRANT_SOURCE=build/quadrant/6_cts.odb``, folder
+``build/quadrant/views_cts``), each corner written in a session of its
+own, so that the top could start while the quadrant was routed. The
+abstract of the routed quadrant came out identical to the one of its
+clock-tree database, so the top's floorplan, pins and grid stand for
+the final quadrant as well. Its timing views do not: they carry the
+tree's latency on estimated wires.
+
+The stages ran with ``make route-regfile TOP_ROUTE_PASSES=1`` and the two
+variables above. The first attempt ran with the default of 64 passes and
+was stopped in timing repair, once it was clear that the route would not
+end within the session.
+
+2. Placement and clock tree
+===========================
+
+The placed top met its clocks with ideal clocks within a few
+picoseconds. The clock tree stage reported, at SS for setup and FF for
+hold:
+
+::
+
+    Placed                 setup slow     -8.4 ps  |  hold fast     -4.7 ps
+    Tree built             setup slow   -121.4 ps  |  hold fast   -207.0 ps
+    Setup with SLVT        setup slow    -24.0 ps  |  hold fast   -207.0 ps
+    Hold repaired          setup slow    -24.0 ps  |  hold fast      9.6 ps
+
+The placed drop estimate was 1.31% for VDD and 1.17% for VSS against
+the top's share of 2.0%.
+
+3. Global route and repair
+==========================
+
+The global route had no overflow. On its wires the slack fell far below
+the tree stage's estimate, and repair recovered part of it:
+
+::
+
+    Global route           setup slow   -602.3 ps  |  hold fast   -195.8 ps
+    Setup repaired         setup slow   -228.9 ps  |  hold fast   -198.4 ps
+    Setup with SLVT        setup slow   -198.3 ps  |  hold fast   -198.4 ps
+    Hold repaired          setup slow   -198.3 ps  |  hold fast    -40.4 ps
+
+Setup repair stopped on the path into ``u_uniform.alu_data``, the
+uniform writeback that leaves quadrant 0 on its north edge and runs to
+the uniform macros in the spine. Hold repair took more than an hour and
+stalled at -40.4 ps on the quadrants' ``load_mask`` and ``load_data``
+inputs. There the quadrant's view asks for hold time that the same
+pins' setup budget leaves no room to add, as the run 4 record found
+(-40 ps of setup and -41 ps of hold on the same pins), so only a new
+budget or a change inside the quadrant can close them. The drop of
+600 ps from the tree stage to the global route is not yet explained.
+
+After the hold buffers were placed, the incremental global route gave
+
+::
+
+    Rerouted               setup slow   -536.8 ps  |  hold fast    -24.1 ps
+
+so the setup that repair had won back was lost again on the new
+global wires.
+
+4. Detailed route
+=================
+
+``TOP_ROUTE_PASSES=1`` sets the router's last pass to 1, which runs two
+passes. The first left 22,475 violations, at six threads and about 23
+GB.
+
+5. Flat bench
+=============
+
+``make flat-bench`` ran on the top's clock-tree netlist
+(``build/checks/regfile_6_cts.v``) with quadrant run 10's final netlist,
+since the top had no final netlist yet:
+
+::
+
+    Run workload      PASS, 31 s
+    Operand latency   5 cycles (bound 7)
+    FLAT BENCH PASS

@@ -17,11 +17,13 @@ crossbar). It holds 68 `fakeregfile_128x64` macros in all.
 
 ![Routed quadrant](runs/quadrant_route.png)
 
-The picture shows the routed quadrant of run 8 (`runs/README.rst`),
+The picture shows the routed quadrant of run 10 (`runs/README.rst`),
 drawn layers M2 to M6: the four macro columns in black and the wiring in
 grey and green. Its placement is in `runs/quadrant_place.png`, the
-placed top in `runs/regfile_5_place.png` and the top's first routed GDS,
-with the quadrant merged, in `runs/regfile_route.png`.
+placement of run 15, whose floorplan the flow now uses, in
+`runs/quadrant_place_15.png`, the placed top in
+`runs/regfile_5_place.png` and the top's first routed GDS, with the
+quadrant merged, in `runs/regfile_route.png`.
 
 ## Status
 
@@ -38,49 +40,56 @@ read rows are gathered by generate loops, because Icarus could not
 elaborate the earlier loop and the four-state reset check could not run.
 Sign-off's `rtl` check proves the routed quadrant equal to the new text.
 
-The quadrant of run 8 is routed and streamed to GDS, and a full
-`signoff run` of it is recorded in `runs/signoff.csv`. Its detailed
-route does not converge: three passes left 28,055 violations, because
-the vertical demand beside the lowest bank of macros exceeds what M3 and
-M5 offer there (`runs/quadrant_route.rst` section 8). Sign-off passes 21
-checks and leaves routing, DRC, LVS, slack, clocks and electrical open,
-all of them tied to that route.
+The quadrant of run 10 went through every stage, its ECO included, to
+GDS and views, and a full `signoff run` of it is recorded in
+`runs/signoff.csv`. Sign-off passes 21 checks, the port skew among them,
+and leaves routing, DRC, LVS, slack and electrical open, all tied to a
+detailed route that does not converge: 33,907 router violations after
+the ECO's three passes, beside the lowest bank of macros
+(`runs/quadrant_route.rst` section 11). Floorplan trials on the same
+netlist (`runs/quadrant_floorplan.rst`) led to the floorplan that the
+flow now uses: each lane pair's macros in a block of two columns and two
+tiers, sparser supply stacks and a lower placement density. Run 15 with
+these settings cut the global route overflow from 4,852 to 233 and the
+router's violations after three passes from 34,020 to 18,151, but it does
+not converge either, and it has not been carried to sign-off.
 
-The top of run 4 has its clock tree, balanced to the quadrant's
-internal latency, a global route without overflow, and one pass of
-detailed routing that left 20,402 violations. Its GDS, with the run 8
-quadrant merged, exists (`runs/regfile_route.png`), but its netlist gave
-32 clock delay nets the names of their buffers, so every sign-off check
-that reads the netlist stopped, and the run had not ended at landing
-(`runs/regfile_route.rst`). Flat timing on the final netlists of both
-levels gives -1,058.7 ps. The top's timing is bound by the quadrant
-views of the unconverged quadrant route.
+The top of run 5 was rebuilt against views of quadrant run 10's clock
+tree (`runs/regfile_run_05.rst`). Its global route has no overflow, and
+repair left -198.3 ps of setup at SS and -40.4 ps of hold at FF, the
+hold on the quadrants' load inputs, whose budget leaves no room for it.
+Its detailed route, two passes capped for time, and its GDS with the
+run 10 quadrant merged were still running when this state was recorded,
+so no sign-off run of the top has ended. Flat timing and the top's own
+checks on final netlists are therefore not yet run; the flat bench on
+the top's clock-tree netlist with the quadrant's final netlist shows 5
+cycles of operand latency.
 
 The targets and the figures measured so far are given below. Each figure
 names the run that produced it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, quadrant | 1.06 GHz, WNS >= 0 | -15.9 ps after the clock tree, estimated wires; -549.5 ps signed off on the unconverged route | `runs/quadrant_route.rst`, run 8 |
+| Core clock at SS, quadrant | 1.06 GHz, WNS >= 0 | +0.5 ps after the clock tree, estimated wires; -583.4 ps signed off on the unconverged route | `runs/quadrant_route.rst`, run 10 |
 | Core clock at SS, top | 1.06 GHz, WNS >= 0 | -565.2 ps after the clock tree, set by the quadrant view's `uniform_data` arc; -874.2 ps signed off after one routing pass; flat -1,058.7 ps | `runs/regfile_route.rst`, run 4 |
-| Hold at FF | no violation | quadrant +9.8 ps after the tree, -74.7 ps signed off; top -92.0 ps after its tree, -446.5 ps signed off after one routing pass | runs 8 and 4 |
-| Routing | clean on M1 to M6, every third M6 track free | quadrant: 2,139 global overflow, 28,055 detailed-route violations after three passes; top: global route without overflow, 20,402 violations after one detailed pass | runs 8 and 4 |
-| Clock skew at the quadrant ports | at most 47 ps | 107.7 ps at SS on the routed quadrant | `signoff run`, run 8 |
+| Hold at FF | no violation | quadrant +9.6 ps after the tree, -23.4 ps signed off; top +9.6 ps after its tree, -40.4 ps after repair on the global route | quadrant run 10, top run 5 |
+| Routing | clean on M1 to M6, every third M6 track free | quadrant: 4,852 global overflow, 33,907 router violations after the ECO (60,968 by sign-off's count); with the new floorplan 233 and 18,151; top: global route without overflow | quadrant runs 10 and 15, top run 5 |
+| Clock skew at the quadrant ports | at most 47 ps | 39.6 ps on the routed quadrant | `signoff run`, run 10 |
 | AXI clock | 530 MHz, divided | constrained as a generated clock on the gate | `constraints/` |
 | Uncertainty | 28 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | SLVT share | at most 25% of cells | quadrant 110 of 38,912 cells (0.3%) placed | `runs/quadrant_route.rst`, run 7 |
 | Starting utilization | 53% | quadrant 52.8% at the floorplan | `doc/plan.rst` section 9.5 |
 | Channels | at most 12 um | 12.000 um | `make check-floorplan-top` |
-| Static drop, quadrant share | 1.0% per rail | 0.42% signed off | `signoff run`, run 8 |
-| Static drop, top share | 2.0% per rail | 1.03% VDD, 1.47% VSS placed (estimate) | `runs/regfile_place_03.rst` |
-| Operand latency | at most 7 cycles | 5 cycles on RTL and on the placed netlists of both levels | bench `+test=workload`, `make flat-bench` |
+| Static drop, quadrant share | 1.0% per rail | 0.41% signed off (run 10); 0.97% VDD, 1.09% VSS placed estimate with the new grid (run 15) | `signoff run`, `runs/quadrant_floorplan.rst` |
+| Static drop, top share | 2.0% per rail | 1.31% VDD, 1.17% VSS placed (estimate) | `runs/regfile_run_05.rst` |
+| Operand latency | at most 7 cycles | 5 cycles on RTL, and on the top's clock-tree netlist with the final quadrant netlist | bench `+test=workload`, `make flat-bench`, top run 5 and quadrant run 10 |
 | Dispatch rate, conflict-free | 100% | 100% | bench `+test=workload` |
 | Dispatch rate, merged reads | reported | 75.19% (three collectors) | bench `+test=workload` |
-| Quadrant power, workload at TT | reported | 109.2 mW, of which 87.0 mW macros | `signoff run`, run 8 |
-| Quadrant cells | about 26,000 | 35,673 synthesized | `make synth-quadrant`, run 8 |
+| Quadrant power, workload at TT | reported | 109.1 mW, of which 87.0 mW macros | `signoff run`, run 10 |
+| Quadrant cells | about 26,000 | 35,413 synthesized | `make synth-quadrant`, run 10 |
 | Top cells | about 16,000 | 27,196 synthesized | `make synth-regfile` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
-| Mutants, quadrant draw | 85% and 70% | 28 of 30, 19 of 20 | `signoff run`, run 8 |
+| Mutants, quadrant draw | 85% and 70% | 28 of 30, 19 of 20 | `signoff run`, run 10 |
 | Mutants, top draw | 85% and 70% | 28 of 30, 20 of 20 | `signoff run signoff/regfile.toml --only mutants` |
 
 Random seeds 1 to 300 of the bench's random run pass. The macro power of
