@@ -53,6 +53,8 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Hold        Overflow   D
 15     clock tree              -13.4       -0.044       +10.0 ps    233 (d)    -       not read
 15     detailed route, three   not read    not read     not read    233 (d)    18,151  not read
        passes, eight threads
+15     ECO, whole design       not read    not read     not read    233 (d)    18,406  not read
+       rerouted, three passes
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
 (a) Ten rounds, with 5% of M3 and M5 held back. (b) On the global

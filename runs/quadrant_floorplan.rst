@@ -148,10 +148,15 @@ that is not measured until run 15's settings are routed and signed off.
 Run 15's clock tree closed at -13.4 ps against +0.8 ps for run 14,
 because the cells spread further.
 
+Run 15 was then taken through the ECO stage, which rerouted the whole
+design in three passes (42,658, 19,256 and 18,406 violations), and
+streamed to GDS, with six threads for each stage and eight for the
+router.
+
 The floorplan, grid and placement scripts now take run 15's settings,
 without the operand regions, which no placer enforced. The rest of the
 flow, the sign-off runs of this pass and the top were built from run
-10, since run 15 came too late to be carried through its ECO, finish
-and views in the same pass. Open: which of the two settings gave most
+10, since run 15 came too late to be carried through views and sign-off in
+the same pass. Open: which of the two settings gave most
 of run 15's gain, and what holds the last 18,000 violations, which again
 lie mostly beside the lower macros of lane pair 0, in the west half.
