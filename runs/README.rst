@@ -119,7 +119,8 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Drop        Overflow   D
 repair and for run 5 after repair and the last incremental route. (b)
 On extracted wires of a route that still holds its violations and leaves
 32 clock delay nets unrouted, so only an estimate. (c) Run 5 with the
-quadrants' clock-tree views, at the start of its clock tree stage.
+quadrants' clock-tree views, at the start of its clock tree stage. Run
+5's area is the top's design area report, quadrants included.
 
 Run 4 takes its quadrant views from the routed quadrant, timed with its 
 tree. Its hold after the tree was -92.0 ps at FF. The records are listed

@@ -151,7 +151,9 @@ because the cells spread further.
 Run 15 was then taken through the ECO stage, which rerouted the whole
 design in three passes (42,658, 19,256 and 18,406 violations), and
 streamed to GDS, with six threads for each stage and eight for the
-router.
+router. ``signoff run signoff/quadrant.toml --only power,ir`` on it
+measured 108.6 mW and a static drop of 0.58%, inside the 1.0% share, so
+the placed estimate of 1.09% was pessimistic here as before.
 
 The floorplan, grid and placement scripts now take run 15's settings,
 without the operand regions, which no placer enforced. The rest of the

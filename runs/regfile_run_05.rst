@@ -69,14 +69,45 @@ After the hold buffers were placed, the incremental global route gave
 so the setup that repair had won back was lost again on the new
 global wires.
 
-4. Detailed route
-=================
+4. Detailed route and finish
+============================
 
 ``TOP_ROUTE_PASSES=1`` sets the router's last pass to 1, which runs two
-passes. The first left 22,475 violations, at six threads and about 23
-GB.
+passes. They left 22,475 and then 5,720 violations, at six threads and
+about 24 GB. The finish stage merged quadrant run 10's GDS without orphan
+cells and extracted the top:
 
-5. Flat bench
+::
+
+    Extracted              setup slow   -572.9 ps  |  hold fast   -189.7 ps
+
+No ``signoff run`` of the top was started, for lack of time.
+
+5. Checks on the final netlists
+===============================
+
+The project's own checks ran on the final databases and netlists of top
+run 5 and quadrant run 10:
+
+::
+
+    SCAN SHIFT PASS: 76 chains hold all 24547 registers
+    pass  vt: quadrant has 0.23% SLVT cells
+    pass  vt: regfile has 1.68% SLVT cells
+    pass  vt: flat has 0.54% SLVT cells
+    pass  channels: both channels within 12.000 um, no quadrants overlap
+    note  clock: slow corner: insertion delay 618.7 ps, skew across levels 360.4 ps
+    FLAT TIMING FAIL func slow: setup slack -834.5 ps, 2035 unannotated drivers,
+          release loop ready to top -278.6 ps, release loop release to quadrant -578.7 ps
+    FLAT TIMING FAIL func fast: hold slack -58.1 ps, 2035 unannotated drivers
+
+The worst flat setup path is the debug request boundary (-834.5 ps), and
+the release loop misses by 578.7 ps from the top's release register to
+quadrant 0's operand register. The shift-mode flat runs had not ended
+when this record was written. The 2,035 unannotated drivers were not
+examined.
+
+6. Flat bench
 =============
 
 ``make flat-bench`` ran on the top's clock-tree netlist

@@ -52,18 +52,20 @@ flow now uses: each lane pair's macros in a block of two columns and two
 tiers, sparser supply stacks and a lower placement density. Run 15 with
 these settings cut the global route overflow from 4,852 to 233 and the
 router's violations after three passes from 34,020 to 18,151, but it does
-not converge either, and it has not been carried to sign-off.
+not converge either. Its GDS measures 0.58% of static drop; no full
+sign-off run of it was made.
 
 The top of run 5 was rebuilt against views of quadrant run 10's clock
 tree (`runs/regfile_run_05.rst`). Its global route has no overflow, and
 repair left -198.3 ps of setup at SS and -40.4 ps of hold at FF, the
 hold on the quadrants' load inputs, whose budget leaves no room for it.
-Its detailed route, two passes capped for time, and its GDS with the
-run 10 quadrant merged were still running when this state was recorded,
-so no sign-off run of the top has ended. Flat timing and the top's own
-checks on final netlists are therefore not yet run; the flat bench on
-the top's clock-tree netlist with the quadrant's final netlist shows 5
-cycles of operand latency.
+Two capped detailed-route passes left 5,720 violations, and the top's
+GDS with the run 10 quadrant merged was written, but no sign-off run of
+the top was made. The top's own extraction gives -572.9 ps of setup at
+SS and -189.7 ps of hold at FF. Flat timing on the final netlists of both
+levels gives -834.5 ps of setup at SS and -58.1 ps of hold at FF, with
+the release loop 578.7 ps short. The scan shift simulation passes on
+both levels' final netlists (`runs/regfile_run_05.rst`).
 
 The targets and the figures measured so far are given below. Each figure
 names the run that produced it.
@@ -71,16 +73,16 @@ names the run that produced it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, quadrant | 1.06 GHz, WNS >= 0 | +0.5 ps after the clock tree, estimated wires; -583.4 ps signed off on the unconverged route | `runs/quadrant_route.rst`, run 10 |
-| Core clock at SS, top | 1.06 GHz, WNS >= 0 | -565.2 ps after the clock tree, set by the quadrant view's `uniform_data` arc; -874.2 ps signed off after one routing pass; flat -1,058.7 ps | `runs/regfile_route.rst`, run 4 |
-| Hold at FF | no violation | quadrant +9.6 ps after the tree, -23.4 ps signed off; top +9.6 ps after its tree, -40.4 ps after repair on the global route | quadrant run 10, top run 5 |
-| Routing | clean on M1 to M6, every third M6 track free | quadrant: 4,852 global overflow, 33,907 router violations after the ECO (60,968 by sign-off's count); with the new floorplan 233 and 18,151; top: global route without overflow | quadrant runs 10 and 15, top run 5 |
+| Core clock at SS, top | 1.06 GHz, WNS >= 0 | -24.0 ps after the clock tree, estimated wires; -572.9 ps on its own extraction after two routing passes; flat -834.5 ps | `runs/regfile_run_05.rst`, run 5 |
+| Hold at FF | no violation | quadrant +9.6 ps after the tree, -23.4 ps signed off; top +9.6 ps after its tree, -189.7 ps on its own extraction; flat -58.1 ps | quadrant run 10, top run 5 |
+| Routing | clean on M1 to M6, every third M6 track free | quadrant: 4,852 global overflow, 33,907 router violations after the ECO (60,968 by sign-off's count); with the new floorplan 233 and 18,406; top: global route without overflow, 5,720 violations after two passes | quadrant runs 10 and 15, top run 5 |
 | Clock skew at the quadrant ports | at most 47 ps | 39.6 ps on the routed quadrant | `signoff run`, run 10 |
 | AXI clock | 530 MHz, divided | constrained as a generated clock on the gate | `constraints/` |
 | Uncertainty | 28 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| SLVT share | at most 25% of cells | quadrant 110 of 38,912 cells (0.3%) placed | `runs/quadrant_route.rst`, run 7 |
+| SLVT share | at most 25% of cells | quadrant 0.23%, top 1.68%, flat 0.54% on final databases | `make check-vt`, quadrant run 10, top run 5 |
 | Starting utilization | 53% | quadrant 52.8% at the floorplan | `doc/plan.rst` section 9.5 |
 | Channels | at most 12 um | 12.000 um | `make check-floorplan-top` |
-| Static drop, quadrant share | 1.0% per rail | 0.41% signed off (run 10); 0.97% VDD, 1.09% VSS placed estimate with the new grid (run 15) | `signoff run`, `runs/quadrant_floorplan.rst` |
+| Static drop, quadrant share | 1.0% per rail | 0.41% signed off (run 10); 0.58% with the new grid (run 15, `--only power,ir`) | `signoff run`, `runs/quadrant_floorplan.rst` |
 | Static drop, top share | 2.0% per rail | 1.31% VDD, 1.17% VSS placed (estimate) | `runs/regfile_run_05.rst` |
 | Operand latency | at most 7 cycles | 5 cycles on RTL, and on the top's clock-tree netlist with the final quadrant netlist | bench `+test=workload`, `make flat-bench`, top run 5 and quadrant run 10 |
 | Dispatch rate, conflict-free | 100% | 100% | bench `+test=workload` |
