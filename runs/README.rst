@@ -111,14 +111,14 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Drop        Overflow   D
 5      detailed placement      -8.4 (c)    -0.011 (c)   1.31%       not run    -       not read
 5      clock tree              -24.0       -0.174       not run     -          -       not read
 5      global route, repaired  -536.8 (a)  -46.7 (a)    not run     0          -       not read
-5      detailed route, first   not read    not read     not run     0          22,475  not read
-       of two passes
+5      detailed route, two     -572.9 (b)  -59.4 (b)    not run     0          5,720   87%
+       passes, six threads
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
 (a) On the router's wires, with both corners loaded, for run 4 before
 repair and for run 5 after repair and the last incremental route. (b)
-On extracted wires of a route that still holds its violations and leaves
-32 clock delay nets unrouted, so only an estimate. (c) Run 5 with the
+On extracted wires of a route that still holds its violations, so only
+an estimate. Run 4's route also left 32 clock delay nets unrouted. (c) Run 5 with the
 quadrants' clock-tree views, at the start of its clock tree stage. Run
 5's area is the top's design area report, quadrants included.
 
