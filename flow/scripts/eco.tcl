@@ -77,8 +77,9 @@ detailed_route \
   -droute_end_iter 2 \
   -verbose 1
 
+# Extraction drops the router's patches, so the database is written first
+write_db $build_dir/8_eco.odb
 extract_parasitics -ext_model_file $rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-write_db $build_dir/8_eco.odb

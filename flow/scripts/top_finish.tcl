@@ -31,7 +31,10 @@ check_placement -verbose
 
 global_connect
 
-write_db $build_dir/final.odb
+# Extraction drops the router's patches, so the database and the DEF
+# for the GDS are written before it.
+write_db  $build_dir/final.odb
+write_def $build_dir/final.def
 
 # ------------------------------------------------------------ netlist
 # Taps, fill and decaps have no logic and stay out of the netlist.
@@ -80,7 +83,6 @@ if {![file exists $quadrant_gds]} {
 # file names its LEFs relative to the DEF's folder, or the GDS loses its
 # vias with a warning only, so a copy is written beside the DEF. The
 # uniform macros have no GDS in the kit and stay empty.
-write_def $build_dir/final.def
 
 set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
 foreach flavour $::env(VT_FLAVOURS) {

@@ -108,10 +108,12 @@ proc strap_centres {net layer} {
     foreach box [$wire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
         if {$layer eq "M9"} {
-          lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+          set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+          set ::strap_span($net,$centre) [list [$box yMin] [$box yMax]]
         } else {
-          lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
+          set centre [expr {([$box yMin] + [$box yMax]) / 2}]
         }
+        lappend centres $centre
       }
     }
   }
@@ -141,9 +143,12 @@ foreach {net voltage column_first row_first} {VDD 0.63 0 0 VSS 0.0 2 3} {
       }
       puts $bumps [format "%.3f, %.3f, %.3f, %.2f" \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($bump_size) / $dbu}] $voltage]
+      # A strap that ends under the bump is fed 1 um inside its end
       foreach strap [list [lindex $columns $column] [lindex $columns [expr {$column + 1}]]] {
+        lassign $::strap_span($net,$strap) strap_bottom strap_top
         foreach offset {-4000 4000} {
-          lappend points [format {["M9", %.3f, %.3f]} [expr {double($strap) / $dbu}] [expr {double($y + $offset) / $dbu}]]
+          set point [expr {min(max($y + $offset, $strap_bottom + 1000), $strap_top - 1000)}]
+          lappend points [format {["M9", %.3f, %.3f]} [expr {double($strap) / $dbu}] [expr {double($point) / $dbu}]]
         }
       }
       incr count
