@@ -93,9 +93,10 @@ cts-quadrant: place-quadrant
 	$(call stage,$(QUADRANT)/6_cts.odb,$(QUADRANT)/5_place.odb flow/scripts/cts.tcl $(QUADRANT_TCL), \
 	  $(QUADRANT_RUN) flow/scripts/cts.tcl 2>&1 | tee $(QUADRANT)/6_cts.log)
 
-# Detailed routing is the one stage that scales with threads, and runs
-# with twelve while nothing else of the quadrant runs.
-ROUTE_THREADS  := 12
+# Detailed routing is the one stage that scales with threads. Eight
+# threads keep it within 20 GB beside a top run, and its result is only
+# repeatable at a fixed count.
+ROUTE_THREADS  := 8
 
 route-quadrant: cts-quadrant
 	$(call stage,$(QUADRANT)/7_route.odb,$(QUADRANT)/6_cts.odb flow/scripts/route.tcl $(QUADRANT_TCL), \

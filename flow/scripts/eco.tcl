@@ -30,6 +30,18 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
 # ------------------------------------------------------------ repair
 # The route still holds congestion, which would stop the incremental
 # global route, so it is allowed.
@@ -56,26 +68,52 @@ foreach inst [$block getInsts] {
 puts "ECO cells, new or resized: [llength $changed]"
 
 # ------------------------------------------------------------ reroute
-# Detailed routing of the repaired database stopped with connectivity
-# breaks on nets that repair had not touched, first on signal nets and,
-# with their wires taken away, on the clock tree's leaves (run 10). Every
-# wire but the supplies' is therefore taken away and the whole design is
-# routed again on the new guides.
-set touched 0
+# Nets whose pins changed lose their wires, and so do the nets of moved
+# cells. On an unconverged route the router then stopped on nets that
+# repair had not touched (DRT-1231, run 10), so a failed pass falls back
+# to taking away every wire but the supplies' and routing the whole
+# design again.
+set touched {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    lappend touched $net
   }
 }
-puts "Nets rerouted: $touched"
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend touched $net
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "Nets rerouted: [llength $touched]"
 global_route -end_incremental -allow_congestion
 
-# Three passes, as in the route stage
-detailed_route \
-  -output_drc $reports/8_eco_drc.rpt \
-  -droute_end_iter 2 \
-  -verbose 1
+if {[catch {detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1} message]} {
+  puts "Incremental route failed: $message"
+  global_route -start_incremental -allow_congestion
+  set all 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr all
+    }
+  }
+  puts "Nets rerouted: $all"
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1
+}
 
 # Extraction drops the router's patches, so the database is written first
 write_db $build_dir/8_eco.odb

@@ -55,12 +55,11 @@ repair_antennas -iterations 3 -ratio_margin 20
 check_placement -verbose
 
 # ------------------------------------------------------------ detailed route
-# Run 7 left 61,099 violations after the router's first pass, which took
-# half an hour. The route stops after its third pass, and what remains is
-# counted by sign-off.
+# The second and third passes share one ripup mode and barely differ in
+# count. The drop comes from the fourth pass on (run 15), so the router
+# runs to the end of its own schedule.
 detailed_route \
   -output_drc $reports/7_route_drc.rpt \
-  -droute_end_iter 2 \
   -verbose 1
 
 check_antennas -report_file $reports/7_route_antennas.rpt
