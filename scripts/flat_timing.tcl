@@ -365,10 +365,11 @@ close $listing
 step "Constraints checked"
 
 # ------------------------------------------------------------ annotation
-# Tie cells and unloaded ports carry no delay, and neither does a clock
-# net while clocks are ideal. Every other driver needs its parasitics,
-# which counts a driver that lacks some of its loads. Load pins are listed
-# under their driver with a deeper indent.
+# Tie cells, unloaded ports and drivers without a load (the clock tree's
+# dummy loads) carry no delay, and neither does a clock net while clocks
+# are ideal. Every other driver needs its parasitics, which counts a
+# driver that lacks some of its loads. Load pins are listed under their
+# driver with a deeper indent.
 report_parasitic_annotation -report_unannotated > $reports/unannotated.rpt
 
 # Clock source ports
@@ -393,7 +394,9 @@ while {[gets $annotated line] >= 0} {
     set inert [expr {$net eq "" || [lindex [flat_ends $net] 1] == 0}]
     set ideal [expr {$clocks eq "ideal" && $name in $sources}]
   } else {
-    set inert [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]
+    set net   [get_nets -quiet -of_objects $pin]
+    set inert [expr {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]] ||
+                     $net eq "" || [lindex [flat_ends $net] 1] == 0}]
     set ideal [expr {$clocks eq "ideal" && [sta::is_clock $pin]}]
   }
   if {$inert || $ideal} {

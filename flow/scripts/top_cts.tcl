@@ -65,7 +65,13 @@ clock_tree_synthesis \
   -macro_clustering_size 1 \
   -repair_clock_nets
 
+# Two quadrants shared one branch of some 120 um along the north strip,
+# which the global route stretched to 350 to 520 um and 140 ps (run 5).
+# Repeaters every 40 um keep each branch's delay in cells, which scale
+# with the corner like the registers' tree.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 40
 estimate_parasitics -placement
 
 # ------------------------------------------------------------ clock gates on the register tree
@@ -239,24 +245,56 @@ proc insert_stage {load master name} {
   return [$stage findITerm A]
 }
 
+# The first stage of each chain is the one on the tree's net
+proc remove_stage {stage} {
+  set input  [[$stage findITerm A] getNet]
+  set output [[$stage findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $stage} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $output
+}
+
+# Stages are added or removed until the pin lies within the window
+proc tune_chain {inst aim window} {
+  global delay_master max_stages chain_stages chain_leaf chain_count
+  set clock_pin [$inst findITerm core_clk]
+  set name [$inst getName]
+  while {[arrival $clock_pin] > $aim + $window && [llength [dict get $chain_stages $name]] > 0} {
+    remove_stage [lindex [dict get $chain_stages $name] end]
+    dict set chain_stages $name [lrange [dict get $chain_stages $name] 0 end-1]
+    estimate_parasitics -placement
+  }
+  while {[arrival $clock_pin] < $aim - $window && [llength [dict get $chain_stages $name]] < $max_stages} {
+    set head [lindex [concat [list [dict get $chain_leaf $name]] [dict get $chain_stages $name]] end]
+    set stage [[insert_stage [$head findITerm A] $delay_master ${name}_clock_delay_[incr chain_count]] getInst]
+    dict lappend chain_stages $name $stage
+    estimate_parasitics -placement
+  }
+}
+
 puts [format "Quadrant internal latency at slow: %.1f to %.1f ps, aim %.1f ps at the pin" \
   $internal_min $internal_max [expr {$register_latency - $internal}]]
+set chain_stages {}
+set chain_leaf   {}
+set chain_count  0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "quadrant"} {
     continue
   }
   set clock_pin [$inst findITerm core_clk]
-  set aim       [expr {$register_latency - $internal}]
   set before    [arrival $clock_pin]
-  set load [insert_stage $clock_pin $pin_master [$inst getName]_clock_leaf]
+  set leaf [[insert_stage $clock_pin $pin_master [$inst getName]_clock_leaf] getInst]
+  dict set chain_leaf   [$inst getName] $leaf
+  dict set chain_stages [$inst getName] {}
   estimate_parasitics -placement
-  set stages 0
-  while {[arrival $clock_pin] < $aim - $half_stage && $stages < $max_stages} {
-    set load [insert_stage $load $delay_master [$inst getName]_clock_delay_$stages]
-    incr stages
-    estimate_parasitics -placement
-  }
-  puts [format "%s clock pin %.1f ps, %d delay stages, now %.1f ps" [$inst getName] $before $stages [arrival $clock_pin]]
+  tune_chain $inst [expr {$register_latency - $internal}] $half_stage
+  puts [format "%s clock pin %.1f ps, %d delay stages, now %.1f ps" [$inst getName] $before \
+    [llength [dict get $chain_stages [$inst getName]]] [arrival $clock_pin]]
 }
 
 # The gate's sinks are timed through its clock pin, because the AXI
@@ -367,6 +405,21 @@ report_corners "Hold repaired"
 
 detailed_placement
 optimize_mirroring
+estimate_parasitics -placement
+
+# Repair and legalization move the register mean and the quadrant pins
+# by tens of picoseconds, so each chain is tuned once more.
+set register_latency [register_mean]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "quadrant"} {
+    set clock_pin [$inst findITerm core_clk]
+    set before [arrival $clock_pin]
+    tune_chain $inst [expr {$register_latency - $internal}] $half_stage
+    puts [format "%s clock pin retuned from %.1f to %.1f ps, %d delay stages, register mean %.1f ps" \
+      [$inst getName] $before [arrival $clock_pin] [llength [dict get $chain_stages [$inst getName]]] $register_latency]
+  }
+}
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 

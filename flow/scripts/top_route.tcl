@@ -194,12 +194,14 @@ repair_design -verbose
 route_incremental
 estimate_parasitics -global_routing
 
-repair_timing -setup -repair_tns 100 -skip_last_gasp -max_iterations 400 -verbose
+# Buffers stay in, because removing them let the long nets take new
+# detours on the next route (run 5).
+repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffer_removal -max_iterations 400 -verbose
 report_corners "Setup repaired"
 
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $base_dont_use
-repair_timing -setup -repair_tns 20 -skip_last_gasp -max_iterations 200 -verbose
+repair_timing -setup -repair_tns 20 -skip_last_gasp -skip_buffer_removal -max_iterations 200 -verbose
 report_corners "Setup with SLVT"
 
 # Hold into the AXI registers stays out of repair, as at the clock tree
@@ -211,6 +213,17 @@ report_corners "Hold repaired"
 route_incremental
 estimate_parasitics -global_routing
 report_corners "Rerouted"
+
+# The hold buffers and the legalization that follows them reroute the
+# long boundary nets, which lost all that setup repair had won (run 5,
+# -198 ps to -537 ps). Two more rounds repair on the wires as rerouted.
+foreach round {1 2} {
+  repair_design -verbose
+  repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffer_removal -max_iterations 200 -verbose
+  route_incremental
+  estimate_parasitics -global_routing
+  report_corners "Repaired again, $round"
+}
 
 # ------------------------------------------------------------ antennas
 # The kit's technology LEF carries no antenna rules and no diode, so
