@@ -119,3 +119,60 @@ since the top had no final netlist yet:
     Run workload      PASS, 31 s
     Operand latency   5 cycles (bound 7)
     FLAT BENCH PASS
+
+7. Sign-off run
+===============
+
+``signoff run signoff/regfile.toml --record`` ran on the run 5 GDS with
+quadrant run 10's views and GDS, at six cores, in 50 minutes. It ended:
+
+::
+
+    SIGNOFF FAIL regfile (not signed off): 13 passed; failed: gatesim,
+    equiv, rtl, crossings, grid, power, parasitics, record; open: structure,
+    routing, ir, drc, lvs, slack, clocks, electrical, levels
+
+The eight failed checks passed their items and failed only on pending
+rows left from run 4, which are removed. The open checks gave:
+
+=============  ==============================================================
+Check          Result
+=============  ==============================================================
+structure      s_axi_araddr[1:0] and s_axi_awaddr[1:0] unread (now allowed)
+routing        5,600 router violations, most along the north edge
+ir             26 drop sources below the ends of their M9 straps, no VDD figure
+drc            54,671 deck violations (5,168 M3 and 1,129 M2 corner spacing,
+               2,211 M4 width)
+lvs            182 shorts, 60,332 database shapes missing from the GDS
+slack          setup -514 ps at SS (u_debug.debug_wdata to quadrant 2),
+               hold -117 ps at FF (load_wb_mask into quadrant 0 load_mask)
+clocks         port skew 133 ps at SS (u_load.capture_mask), clock slew
+               187 ps at TT
+electrical     294 slew and 16 capacitance misses at SS
+levels         quadrant run 10 says FAIL
+=============  ==============================================================
+
+The missing shapes are the router's patches. The finish stage wrote the
+DEF for the GDS after extracting parasitics, and extraction drops the
+patches, so the GDS lacks them while the database holds them. The
+quadrant's finish stage writes its DEF first and lost none. The DEF is
+now written before extraction at the top too, and the ECO stage saves
+its database before its closing extraction.
+
+Each of the 26 sources lay 4 um below a bump's centre on a strap that
+ends 0.5 um above that point. The grid stage now moves such a point to
+1 um inside the strap's end, and the source list in the configuration
+was regenerated from the run 5 mesh. ``signoff run --only structure,ir``
+on the same GDS then gave:
+
+::
+
+    VDD  Worstcase IR drop: 1.24e-02 V   Percentage drop  : 1.77 %
+    VSS  Worstcase IR drop: 9.28e-03 V   Percentage drop  : 1.33 %
+
+Both checks passed all their items, failing only on their pending rows,
+which are removed. The top's drop of 1.77% lies inside its 2.0% share, and
+with the quadrant's own 0.41% to 0.58% the rail stays under the 3% limit.
+
+The power check counted 470.8 mW for the whole block, 452.2 mW of it in
+macros (each quadrant with the 109.1 mW of its own run).
