@@ -396,7 +396,7 @@ while {[gets $annotated line] >= 0} {
   } else {
     set net   [get_nets -quiet -of_objects $pin]
     set inert [expr {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]] ||
-                     $net eq "" || [lindex [flat_ends $net] 1] == 0}]
+                     $net in {"" NULL} || [lindex [flat_ends $net] 1] == 0}]
     set ideal [expr {$clocks eq "ideal" && [sta::is_clock $pin]}]
   }
   if {$inert || $ideal} {

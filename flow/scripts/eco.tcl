@@ -100,7 +100,7 @@ foreach net $touched {
 puts "Nets rerouted: [llength $touched]"
 global_route -end_incremental -allow_congestion
 
-if {[catch {detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 19 -verbose 1} message]} {
   puts "Incremental route failed: $message"
   global_route -start_incremental -allow_congestion
   set all 0
@@ -112,7 +112,7 @@ if {[catch {detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1} messag
   }
   puts "Nets rerouted: $all"
   global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 19 -verbose 1
 }
 
 # Extraction drops the router's patches, so the database is written first

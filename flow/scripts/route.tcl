@@ -56,10 +56,12 @@ check_placement -verbose
 
 # ------------------------------------------------------------ detailed route
 # The second and third passes share one ripup mode and barely differ in
-# count. The drop comes from the fourth pass on (run 15), so the router
-# runs to the end of its own schedule.
+# count. The drop comes from the fourth pass on, and by the sixteenth
+# the count falls by a few percent a pass at a third of the cores (run
+# 16), so the route ends after twenty.
 detailed_route \
   -output_drc $reports/7_route_drc.rpt \
+  -droute_end_iter 19 \
   -verbose 1
 
 check_antennas -report_file $reports/7_route_antennas.rpt

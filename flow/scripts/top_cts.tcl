@@ -65,13 +65,7 @@ clock_tree_synthesis \
   -macro_clustering_size 1 \
   -repair_clock_nets
 
-# Two quadrants shared one branch of some 120 um along the north strip,
-# which the global route stretched to 350 to 520 um and 140 ps (run 5).
-# Repeaters every 40 um keep each branch's delay in cells, which scale
-# with the corner like the registers' tree.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length 40
 estimate_parasitics -placement
 
 # ------------------------------------------------------------ clock gates on the register tree
