@@ -18,7 +18,7 @@ CELL_MODELS       := $(foreach flavour,R L SL,$(CHECKS_DIR)/cells/asap7_$(flavou
 
 .PHONY: checks check-scan-shift check-scan-shift-quadrant check-scan-shift-regfile \
         check-reset-x check-vt check-floorplan-top \
-        test-checks test-scan-shift test-reset-x test-vt test-floorplan-top
+        test-checks test-scan-shift test-reset-x test-vt test-floorplan-top test-flat-timing
 
 checks: check-scan-shift check-reset-x check-vt check-floorplan-top
 
@@ -124,7 +124,7 @@ define expect_failure
 	fi
 endef
 
-test-checks: test-scan-shift test-reset-x test-vt test-floorplan-top
+test-checks: test-scan-shift test-reset-x test-vt test-floorplan-top test-flat-timing
 
 test-scan-shift: $(CELL_MODELS)
 	@mkdir -p $(CASES_DIR)
@@ -161,3 +161,11 @@ test-floorplan-top:
 	! $(CHECK_MAKE) check-floorplan-top QUADRANT_DB=$(CASE_QUADRANT_DB) \
 	  REGFILE_DB=$(CASES_DIR)/channel_13um.odb > $(CASES_DIR)/channel_13um.log 2>&1
 	$(call expect_failure,$(CASES_DIR)/channel_13um.log,FAIL  channels: u_quadrant_0 to 1 is 13.000 um)
+
+# The quadrant's SPEF loses all but its first 1,999 nets
+test-flat-timing:
+	@mkdir -p $(CASES_DIR)/flat
+	awk -f tests/cases/spef_cut.awk $(call flat_spef,quadrant,fast) > $(CASES_DIR)/flat/quadrant_cut.spef
+	$(CHECK_MAKE) flat-timing-func-fast FLAT=$(CASES_DIR)/flat \
+	  FLAT_QUADRANT_SPEF_FAST=$(CASES_DIR)/flat/quadrant_cut.spef > $(CASES_DIR)/flat_spef_cut.log 2>&1
+	$(call expect_failure,$(CASES_DIR)/flat/timing/func-fast/summary.rpt,unannotated drivers)
