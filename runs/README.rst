@@ -55,6 +55,11 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Hold        Overflow   D
        passes, eight threads
 15     ECO, whole design       not read    not read     not read    233 (d)    18,406  not read
        rerouted, three passes
+15     detailed route carried  not read    not read     not read    233 (d)    2,516   not read
+       on, eight passes
+16     clock tree              -13.4       -0.044       +10.0 ps    233 (d)    -       not read
+16     detailed route, 16      not read    not read     not read    233 (d)    227     not read
+       passes, stopped
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
 (a) Ten rounds, with 5% of M3 and M5 held back. (b) On the global
@@ -79,6 +84,8 @@ Record                         Subject
                                raised columns
 ``quadrant_floorplan.rst``     Runs 10 to 15: the first pass rebuilt, macro
                                arrangements, supply stacks and density
+``quadrant_run_16.rst``        Runs 15 and 16: the detailed route run past its
+                               third pass
 ``bench_mutants.rst``          Mutants that the bench cannot see
 ``check_floorplan.rst``        The floorplan check on a damaged database
 =============================  ===============================================
@@ -113,14 +120,24 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Drop        Overflow   D
 5      global route, repaired  -536.8 (a)  -46.7 (a)    not run     0          -       not read
 5      detailed route, two     -572.9 (b)  -59.4 (b)    not run     0          5,720   87%
        passes, six threads
+6      detailed placement      +6.3        0            1.15%       not run    -       85%
+6      clock tree              -19.0       -0.143       not run     -          -       86%
+6      global route, setup     -166.7 (a)  -27.1 (a)    not run     0          -       not read
+       repair, stopped
+7      clock tree              -25.0       -0.433       not run     -          -       not read
+7      global route, setup     -218.3 (a)  -23.2 (a)    not run     0          -       not read
+       repair
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
 (a) On the router's wires, with both corners loaded, for run 4 before
-repair and for run 5 after repair and the last incremental route. (b)
+repair, for run 5 after repair and the last incremental route, and
+for runs 6 and 7 after setup repair, before hold repair. (b)
 On extracted wires of a route that still holds its violations, so only
 an estimate. Run 4's route also left 32 clock delay nets unrouted. (c) Run 5 with the
 quadrants' clock-tree views, at the start of its clock tree stage. Run
-5's area is the top's design area report, quadrants included.
+5's area is the top's design area report, quadrants included. Runs 6
+and 7 take quadrant run 16's clock-tree views, and their areas are
+read the same way.
 
 Run 4 takes its quadrant views from the routed quadrant, timed with its 
 tree. Its hold after the tree was -92.0 ps at FF. The records are listed
@@ -135,7 +152,9 @@ Record                         Subject
 ``regfile_route.rst``          Run 4: views with the tree, clock tree, global
                                and detailed routing
 ``regfile_run_05.rst``         Run 5: rebuilt on quadrant run 10's clock-tree
-                               views, global route and repair
+                               views, global route and repair, sign-off run
+``regfile_run_06.rst``         Runs 6 and 7: the loss on the global route, the
+                               quadrant clock branches, clock repeaters
 =============================  ===============================================
 
 ``regfile_5_place.png`` shows the placed top of run 5: quadrants in

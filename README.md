@@ -43,29 +43,37 @@ Sign-off's `rtl` check proves the routed quadrant equal to the new text.
 The quadrant of run 10 went through every stage, its ECO included, to
 GDS and views, and a full `signoff run` of it is recorded in
 `runs/signoff.csv`. Sign-off passes 21 checks, the port skew among them,
-and leaves routing, DRC, LVS, slack and electrical open, all tied to a
-detailed route that does not converge: 33,907 router violations after
-the ECO's three passes, beside the lowest bank of macros
-(`runs/quadrant_route.rst` section 11). Floorplan trials on the same
-netlist (`runs/quadrant_floorplan.rst`) led to the floorplan that the
-flow now uses: each lane pair's macros in a block of two columns and two
-tiers, sparser supply stacks and a lower placement density. Run 15 with
-these settings cut the global route overflow from 4,852 to 233 and the
-router's violations after three passes from 34,020 to 18,151, but it does
-not converge either. Its GDS measures 0.58% of static drop; no full
-sign-off run of it was made.
+and leaves routing, DRC, LVS, slack and electrical open, all tied to its
+detailed route, which was stopped after three passes. Floorplan trials on
+the same netlist (`runs/quadrant_floorplan.rst`) led to the floorplan
+that the flow now uses: each lane pair's macros in a block of two columns
+and two tiers, sparser supply stacks and a lower placement density. The
+three-pass limit turned out to be the main cause of the unconverged
+routes: the router's second and third passes share one ripup mode, and
+the count drops from the fourth pass on. Run 16, the present flow, fell
+from 42,398 violations after its first pass to 227 after its sixteenth
+(`runs/quadrant_run_16.rst`). The route now ends after twenty passes.
+Run 16's capped route, ECO and sign-off had not finished when this
+status was written.
 
-The top of run 5 was rebuilt against views of quadrant run 10's clock
-tree (`runs/regfile_run_05.rst`). Its global route has no overflow, and
-repair left -198.3 ps of setup at SS and -40.4 ps of hold at FF, the
-hold on the quadrants' load inputs, whose budget leaves no room for it.
-Two capped detailed-route passes left 5,720 violations, and the top's
-GDS with the run 10 quadrant merged was written, but no sign-off run of
-the top was made. The top's own extraction gives -572.9 ps of setup at
-SS and -189.7 ps of hold at FF. Flat timing on the final netlists of both
-levels gives -834.5 ps of setup at SS and -58.1 ps of hold at FF, with
-the release loop 578.7 ps short. The scan shift simulation passes on
-both levels' final netlists (`runs/regfile_run_05.rst`).
+The top of run 5 (views of quadrant run 10's clock tree) has a full
+`signoff run`, recorded in `runs/signoff.csv`
+(`runs/regfile_run_05.rst` section 7). Thirteen checks pass outright,
+and equivalence, gate-level simulation, crossings, grid, power,
+structure, static drop (1.77% VDD, 1.33% VSS against the top's 2.0%)
+and parasitics pass their items. Routing (5,600 violations after two
+capped passes), DRC, LVS, slack (-514 ps setup at SS, -117 ps hold at
+FF), clocks, electrical and levels stay open. The GDS lacked the
+router's patches, because the finish stage wrote its DEF after
+extraction; it now writes it first. Runs 6 and 7 (`runs/regfile_run_06.rst`)
+traced the top's loss of some 600 ps from the clock tree to the global
+route to long boundary nets that detour around a full north strip, and
+to quadrant clock branches made mostly of wire. Flat timing across both
+levels ran in both modes on the final netlists of top run 5 and quadrant
+run 10: -834.5 ps of setup at SS in the functional mode, hold -58.1 ps
+at FF in both modes, and the shift mode's setup met. The flat bench
+passed on the same final netlists with an operand latency of 5 cycles.
+The scan shift simulation passes on both levels' final netlists.
 
 The targets and the figures measured so far are given below. Each figure
 names the run that produced it.
@@ -73,9 +81,9 @@ names the run that produced it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, quadrant | 1.06 GHz, WNS >= 0 | +0.5 ps after the clock tree, estimated wires; -583.4 ps signed off on the unconverged route | `runs/quadrant_route.rst`, run 10 |
-| Core clock at SS, top | 1.06 GHz, WNS >= 0 | -24.0 ps after the clock tree, estimated wires; -572.9 ps on its own extraction after two routing passes; flat -834.5 ps | `runs/regfile_run_05.rst`, run 5 |
-| Hold at FF | no violation | quadrant +9.6 ps after the tree, -23.4 ps signed off; top +9.6 ps after its tree, -189.7 ps on its own extraction; flat -58.1 ps | quadrant run 10, top run 5 |
-| Routing | clean on M1 to M6, every third M6 track free | quadrant: 4,852 global overflow, 33,907 router violations after the ECO (60,968 by sign-off's count); with the new floorplan 233 and 18,406; top: global route without overflow, 5,720 violations after two passes | quadrant runs 10 and 15, top run 5 |
+| Core clock at SS, top | 1.06 GHz, WNS >= 0 | -24.0 ps after the clock tree, estimated wires; -514 ps signed off after two routing passes; flat -834.5 ps | `signoff run`, `runs/regfile_run_05.rst`, run 5 |
+| Hold at FF | no violation | quadrant +9.6 ps after the tree, -23.4 ps signed off; top +9.6 ps after its tree, -117 ps signed off; flat -58.1 ps in both modes | quadrant run 10, top run 5 |
+| Routing | clean on M1 to M6, every third M6 track free | quadrant: 60,968 violations signed off after a three-pass route (run 10); the present flow 233 global overflow and 227 router violations after sixteen passes (run 16, not signed off); top: global route without overflow, 5,600 violations signed off after two passes | `runs/quadrant_run_16.rst`, `signoff run`, top run 5 |
 | Clock skew at the quadrant ports | at most 47 ps | 39.6 ps on the routed quadrant | `signoff run`, run 10 |
 | AXI clock | 530 MHz, divided | constrained as a generated clock on the gate | `constraints/` |
 | Uncertainty | 28 ps setup, 8 ps hold | in every SDC | `constraints/` |
@@ -83,11 +91,12 @@ names the run that produced it.
 | Starting utilization | 53% | quadrant 52.8% at the floorplan | `doc/plan.rst` section 9.5 |
 | Channels | at most 12 um | 12.000 um | `make check-floorplan-top` |
 | Static drop, quadrant share | 1.0% per rail | 0.41% signed off (run 10); 0.58% with the new grid (run 15, `--only power,ir`) | `signoff run`, `runs/quadrant_floorplan.rst` |
-| Static drop, top share | 2.0% per rail | 1.31% VDD, 1.17% VSS placed (estimate) | `runs/regfile_run_05.rst` |
-| Operand latency | at most 7 cycles | 5 cycles on RTL, and on the top's clock-tree netlist with the final quadrant netlist | bench `+test=workload`, `make flat-bench`, top run 5 and quadrant run 10 |
+| Static drop, top share | 2.0% per rail | 1.77% VDD, 1.33% VSS signed off | `signoff run --only structure,ir`, top run 5 |
+| Operand latency | at most 7 cycles | 5 cycles on RTL, and on the final netlists of both levels | bench `+test=workload`, `make flat-bench`, top run 5 and quadrant run 10 |
 | Dispatch rate, conflict-free | 100% | 100% | bench `+test=workload` |
 | Dispatch rate, merged reads | reported | 75.19% (three collectors) | bench `+test=workload` |
 | Quadrant power, workload at TT | reported | 109.1 mW, of which 87.0 mW macros | `signoff run`, run 10 |
+| Block power, workload at TT | reported | 470.8 mW, of which 452.2 mW macros (each quadrant with its own run's figure) | `signoff run`, top run 5 |
 | Quadrant cells | about 26,000 | 35,413 synthesized | `make synth-quadrant`, run 10 |
 | Top cells | about 16,000 | 27,196 synthesized | `make synth-regfile` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
