@@ -144,9 +144,9 @@ check-floorplan: place-quadrant
 	BUILD_DIR=$(QUADRANT) CHECK_DB=$(QUADRANT)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module quadrant \
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module quadrant scripts/lint_waivers.vlt \
 	  $(QUADRANT_RTL) tb/fakeregfile_128x64.sv scripts/lint_cells.sv
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module regfile \
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module regfile scripts/lint_waivers.vlt \
 	  $(REGFILE_RTL) tb/fakeregfile_128x64.sv scripts/lint_cells.sv
 
 # CI places the quadrant globally and checks constraints, taps and the

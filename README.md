@@ -106,10 +106,10 @@ names the run that produced it.
 Random seeds 1 to 300 of the bench's random run pass. The macro power of
 3.5 mW each and every figure that rests on the macros' typical-only
 Liberty view are estimates. Three quadrant mutants cannot be seen from
-the top's ports (`runs/bench_mutants.rst`). `make lint` stops on three
-unused-signal warnings (the unread scan inputs and two unread bits of
-the destination specifiers), which sign-off's structure check lists
-under `[[allow]]`.
+the top's ports (`runs/bench_mutants.rst`). `make lint` passes with its
+unused-signal waivers in `scripts/lint_waivers.vlt` (the unread scan
+inputs, the byte-address bits and the unread bits of the destination
+specifiers), each with its reason.
 
 ## Layout of the repository
 
