@@ -100,8 +100,9 @@ cts-regfile: place-regfile
 	$(call stage,$(REGFILE)/6_cts.odb,$(REGFILE)/5_place.odb flow/scripts/top_cts.tcl $(TOP_STAGE_TCL), \
 	  $(TOP_STAGE_RUN) flow/scripts/top_cts.tcl 2>&1 | tee $(REGFILE)/6_cts.log)
 
-# The detailed router's passes can be capped while it does not converge
-TOP_ROUTE_PASSES ?= 64
+# The router's last pass index, so 19 gives twenty passes, as in the
+# quadrant, whose count changed little after its sixteenth (run 16)
+TOP_ROUTE_PASSES ?= 19
 
 route-regfile: cts-regfile
 	$(call stage,$(REGFILE)/7_route.odb,$(REGFILE)/6_cts.odb flow/scripts/top_route.tcl $(TOP_STAGE_TCL), \
