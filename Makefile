@@ -54,7 +54,7 @@ QUADRANT_TCL   := flow/scripts/libraries.tcl flow/scripts/timing.tcl $(QUADRANT_
 QUADRANT_YOSYS := $(QUADRANT)/orfs/results/asap7/quadrant/base
 
 .PHONY: synth-quadrant floorplan-quadrant power-quadrant scan-quadrant \
-        gpl-quadrant place-quadrant cts-quadrant route-quadrant \
+        gpl-quadrant place-quadrant cts-quadrant grt-quadrant route-quadrant \
         eco-quadrant finish-quadrant gds-quadrant
 
 synth-quadrant:
@@ -98,8 +98,14 @@ cts-quadrant: place-quadrant
 # repeatable at a fixed count.
 ROUTE_THREADS  := 8
 
-route-quadrant: cts-quadrant
-	$(call stage,$(QUADRANT)/7_route.odb,$(QUADRANT)/6_cts.odb flow/scripts/route.tcl $(QUADRANT_TCL), \
+# The global route with its repair is saved on its own, so that a
+# detailed route can start again without it.
+grt-quadrant: cts-quadrant
+	$(call stage,$(QUADRANT)/7_1_global_route.odb,$(QUADRANT)/6_cts.odb flow/scripts/global_route.tcl $(QUADRANT_TCL), \
+	  $(QUADRANT_RUN) flow/scripts/global_route.tcl 2>&1 | tee $(QUADRANT)/7_1_global_route.log)
+
+route-quadrant: grt-quadrant
+	$(call stage,$(QUADRANT)/7_route.odb,$(QUADRANT)/7_1_global_route.odb flow/scripts/route.tcl $(QUADRANT_TCL), \
 	  $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(QUADRANT_RUN)) flow/scripts/route.tcl 2>&1 | tee $(QUADRANT)/7_route.log)
 
 # The last setup and hold misses are mended on the routed database

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# route.tcl               Quadrant global and detailed routing
+# route.tcl               Quadrant detailed routing
 # ----------------------------------------------------------------------
 
 set build_dir $::env(BUILD_DIR)
@@ -7,68 +7,12 @@ set reports   $build_dir/reports
 file mkdir $reports
 
 source flow/scripts/libraries.tcl
-read_db $build_dir/6_cts.odb
+read_db $build_dir/7_1_global_route.odb
 source flow/scripts/timing.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_false_path -setup -from [get_ports scan_enable]
 set_propagated_clock [all_clocks]
-
-# ------------------------------------------------------------ layer capacity
-# Read data, write data and the pins on both long edges make the vertical
-# layers the scarce ones. Run 7 filled M3 to 79% with 5% held back, and
-# its detailed route failed there while M5 stood at 58%, so M3 now keeps
-# a larger reserve than M5.
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.15
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5 0.05
-set_global_routing_layer_adjustment M6 0.25
-
-# ------------------------------------------------------------ global route
-# The tree's upper nets carry a double-spacing rule. With overflow left
-# after its rounds the router drops the rule and starts all rounds again,
-# which doubles the run, so the rule is dropped beforehand.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
-
-global_route \
-  -congestion_iterations 10 \
-  -congestion_report_file $reports/7_route_congestion.rpt \
-  -allow_congestion \
-  -verbose
-
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# ------------------------------------------------------------ repair
-# The route's detours cost some 400 ps against the placement's estimate
-# (run 16: -13.4 ps after the tree, -399.6 ps here, -515.4 ps routed),
-# which the ECO cannot win back on routed wires. On the router's estimate
-# design repair reached -228.3 ps in two minutes and setup repair
-# -20.0 ps in ten more (run 16's database).
-repair_design
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -skip_last_gasp -max_iterations 1000
-repair_timing -hold -hold_margin 5
-
-global_route -start_incremental -allow_congestion
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-
-write_db $build_dir/7_1_global_route.odb
-
-# ------------------------------------------------------------ antennas
-repair_antennas -iterations 3 -ratio_margin 20
-check_placement -verbose
 
 # ------------------------------------------------------------ detailed route
 # The second and third passes share one ripup mode and barely differ in
