@@ -154,6 +154,10 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Drop        Overflow   D
 8b     global route, stopped   -809.9 (d)  -120.0 (d)   not run     0          -       not read
 8c     global route, two       -471.2 (a)  -32.2 (a)    not run     0          -       86%
        repair rounds
+9      clock tree (e)          -158.6      -3.280       not run     -          -       not read
+9b     clock tree (e)          -154.9      -3.310       not run     -          -       not read
+9b     global route, stopped   -1,362.8    -1,500.3     not run     0          -       not read
+       (d)
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
 (a) On the router's wires, with both corners loaded, for run 4 before
@@ -170,7 +174,9 @@ read the same way.
 (d) On the router's wires before any repair, both corners loaded. Runs
 8, 8b and 8c take quadrant run 10's final views, whose own internal misses
 set the worst paths from placement on, and run 8 has the wider north
-strip that was taken out again.
+strip that was taken out again. (e) Placed without the routability
+mode, three threads in every stage; run 9b with a changed uniform
+writeback select that was not adopted.
 
 Run 4 takes its quadrant views from the routed quadrant, timed with its 
 tree. Its hold after the tree was -92.0 ps at FF. The records are listed
@@ -190,6 +196,8 @@ Record                         Subject
                                quadrant clock branches, clock repeaters
 ``regfile_run_08.rst``         Runs 8 and 8b: the quadrant's final views, the
                                north strip, branch repeaters
+``regfile_run_09.rst``         Runs 9 and 9b: placement without the
+                               routability mode
 =============================  ===============================================
 
 ``regfile_5_place.png`` shows the placed top of run 5: quadrants in
