@@ -68,6 +68,10 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Hold        Overflow   D
        reroute stopped
 17     global route,           -94.8 (g)  -21.3 (g)    +3.0 (g)    233 (d)    -       not read
        repaired
+17     detailed route, 20      -162.8 (e)  -64.1 (e)    -7.9 (e)    233 (d)    331     not read
+       passes
+17     ECO on the SPEF,        -4.2 (f)   -0.006 (f)   -12.8 (f)   233 (d)    -       not read
+       whole design rerouted
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
 (a) Ten rounds, with 5% of M3 and M5 held back. (b) On the global
@@ -81,7 +85,8 @@ session had left the slow corner on pin loads and read +41.7 ps and
 -22.3 ps, as every earlier ECO had. (f) The ECO's own estimate after
 repair and before its reroute, on which the new nets have no
 parasitics; the reroute of 6,072 nets was stopped in its first pass to
-free memory for run 17. (g) On the global router's wires after design,
+free memory for run 17. Run 17's reroute fell back to the whole design
+(DRT-1231) and had not ended when the table was written. (g) On the global router's wires after design,
 setup and hold repair and the incremental route.
 
 Runs 1 and 2 report global placement. Run 6 tried exclusive fences and
@@ -104,6 +109,8 @@ Record                         Subject
 ``quadrant_run_16.rst``        Runs 15 and 16: the detailed route run past its
                                third pass, the routed timing on its SPEF, the
                                ECO's reroute
+``quadrant_run_17.rst``        Run 17: repair on the global route, the routed
+                               timing, the ECO's fallback
 ``bench_mutants.rst``          Mutants that the bench cannot see
 ``check_floorplan.rst``        The floorplan check on a damaged database
 =============================  ===============================================

@@ -1,0 +1,103 @@
+=================================================
+Quadrant Run 17: Repair Before the Detailed Route
+=================================================
+
+1. Change
+=========
+
+Run 16's routed quadrant missed setup by 515.4 ps on its own SPEF,
+against -13.4 ps after the tree, because the global route's detours
+were never repaired (quadrant run 16 record, section 7). Run 17 repairs
+design, setup and hold on the global router's estimate, legalizes with
+an incremental route and then routes in detail, on run 16's clock tree
+database and otherwise with run 16's settings (eight threads, twenty
+passes).
+
+The global route and its repair are now a stage of their own
+(``7_1_global_route.odb``). The first attempt at run 17 died in its
+fourth detailed pass when the session ended, and the detailed route was
+started again from the saved global route. Its repair is a stage of
+about half an hour, and with the split it no longer reruns.
+
+2. Global route and repair
+==========================
+
+The repair took the global route from -399.6 ps to -94.8 ps of setup,
+with +3.0 ps of hold and -21.3 ns in all, as read on the router's wires
+after the incremental route (``7_1_global_route.log``).
+
+3. Detailed route
+=================
+
+The route fell as run 16's did and ended with 331 violations after
+twenty passes in 2 h 30 min (run 16: 198).
+
+::
+
+    pass   0      1      2      3     4     5     6     7     8     9
+         43488  19638  18988  6500  4620  3468  2937  2763  2485  2111
+    pass  10     11     12     13    14    15    16    17    18    19
+          1079   805    625    457   452   416   401   434   351   331
+
+Run 16's last violations all lay in one area, x 10 to 40 um and y 50
+to 90 um, the west logic column beside the lower tier of macros, where
+the read data of all four tiers of that column runs south. Of its 198,
+168 were on M3 and 163 were between a signal and VDD or VSS, at the M3
+pads of the stacked vias from M2 to M5 under each supply strap. These
+pads are 28 nm wide on an M3 track of 18 nm, so the track beside each
+stack is lost where it passes. The last passes took 6 to 10 minutes
+each for some 200 violations. Run 17's 331 lie in the same area
+(x 10 to 40 um, y 40 to 90 um), 241 of them on M3 and 196 between a
+signal and a supply.
+
+4. Routed timing
+================
+
+Read from the route's own SPEF for each corner (the ECO stage's first
+report), the routed quadrant met hold within 7.9 ps and missed setup by
+162.8 ps, against run 16's 515.4 ps:
+
+=================================  ==============  ==============
+Figure                             Run 16          Run 17
+=================================  ==============  ==============
+Setup, SS                          -515.4 ps       -162.8 ps
+Setup, negative total              -940.8 ns       -64.1 ns
+Hold, FF                           -31.4 ps        -7.9 ps
+Router violations                  198             331
+=================================  ==============  ==============
+
+5. ECO
+======
+
+On that SPEF the ECO repaired 75 slew violations with 43 buffers,
+resized 634 cells (424 of them to a faster Vt), swapped pins on 166 and
+cloned 6, and reached -4.2 ps of setup on its own estimate. Hold repair
+found 460 endpoints, inserted nothing and ended at -12.8 ps (RSZ-0064).
+It ran on wire load models, since it found no estimated parasitics
+(EST-0027).
+773 cells were new or resized, and 2,040 nets lost their wires.
+
+The incremental detailed route then stopped before its first pass:
+
+::
+
+    [ERROR DRT-1231] Pin g_collector\[1\].u_collector.slot\[336\]$_DFF_P_/SE does not have access point
+    Incremental route failed: DRT-1231
+    Nets rerouted: 41111
+
+The stage's fallback took the wires off every net and routed the
+quadrant again on its guides, which costs about as long as the route
+stage itself. It was in that route when this record was written.
+
+6. Open
+=======
+
+- The ECO's reroute, then the finish stage, GDS, views and a full
+  sign-off of run 17.
+- The pin that stopped the incremental route is a scan enable pin of an
+  unchanged register. Taking the wires off the nets of the pins that
+  DRT-1231 names and trying again, before the whole design is rerouted,
+  is the next change to the ECO's fallback.
+- Hold repair in the ECO needs parasitics on the nets that setup repair
+  changed.
+- The remaining router violations at the stacked supply vias.
