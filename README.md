@@ -62,9 +62,15 @@ on pin loads and read the routed quadrant as meeting setup (+41.7 ps
 for run 16, +26.8 ps for run 10, which sign-off put at -583 ps). The ECO
 and finish stages now read the SPEF for each corner. Repaired on the
 router's estimate, run 16's global route reached -20.0 ps of setup, so
-the route stage now repairs before the detailed route. Run 16's ECO on
-its SPEF and run 17, the first route with that repair, had not finished
-when this status was written.
+the route stage now repairs before the detailed route, in a global route
+stage of its own. Run 17, the first route with that repair, read
+-162.8 ps of setup and -7.9 ps of hold on its SPEF, with 331 router
+violations after twenty passes, nearly all beside the stacked supply
+vias in the west logic column (`runs/quadrant_run_17.rst`). Its ECO
+reached -4.2 ps on its own estimate, and its incremental reroute
+stopped on a pin without access point (DRT-1231), so the stage routed
+the whole design again. That route, the finish stage and the views had
+not ended when this status was written.
 
 The top of run 5 (views of quadrant run 10's clock tree) has a full
 `signoff run`, recorded in `runs/signoff.csv`
@@ -84,7 +90,10 @@ final views (run 10's), showed that a wider north strip made the global
 route worse (-1,450.6 ps against -809.9 ps) and that a repeater every
 40 um on each quadrant branch keeps the quadrant clock pins within 35 ps
 of their aim on the route. The repeaters stay in the flow, and the strip
-split is even again. Flat timing across both
+split is even again. Runs 9 and 9b (`runs/regfile_run_09.rst`) placed
+the top without the routability mode: its own registers then met setup
+at placement and after the tree, but the global route took 74,600 um
+more wire and lost 550 ps, so the mode stays. Flat timing across both
 levels ran in both modes on the final netlists of top run 5 and quadrant
 run 10: -834.5 ps of setup at SS in the functional mode, hold -58.1 ps
 at FF in both modes, and the shift mode's setup met. The flat bench
@@ -96,10 +105,10 @@ names the run that produced it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, quadrant | 1.06 GHz, WNS >= 0 | +0.5 ps after the clock tree, estimated wires; -583.4 ps signed off on the unconverged route (run 10); -515.4 ps on run 16's route, read from its SPEF, not signed off | `runs/quadrant_route.rst`, `runs/quadrant_run_16.rst`, runs 10 and 16 |
+| Core clock at SS, quadrant | 1.06 GHz, WNS >= 0 | +0.5 ps after the clock tree, estimated wires; -583.4 ps signed off on the unconverged route (run 10); -515.4 ps on run 16's route and -162.8 ps on run 17's, read from their SPEF, not signed off | `runs/quadrant_route.rst`, `runs/quadrant_run_16.rst`, `runs/quadrant_run_17.rst`, runs 10, 16 and 17 |
 | Core clock at SS, top | 1.06 GHz, WNS >= 0 | -24.0 ps after the clock tree, estimated wires; -514 ps signed off after two routing passes; flat -834.5 ps | `signoff run`, `runs/regfile_run_05.rst`, run 5 |
-| Hold at FF | no violation | quadrant +9.6 ps after the tree, -23.4 ps signed off; top +9.6 ps after its tree, -117 ps signed off; flat -58.1 ps in both modes | quadrant run 10, top run 5 |
-| Routing | clean on M1 to M6, every third M6 track free | quadrant: 60,968 violations signed off after a three-pass route (run 10); the present flow 233 global overflow and 198 router violations after twenty passes (run 16, not signed off); top: global route without overflow, 5,600 violations signed off after two passes | `runs/quadrant_run_16.rst`, `signoff run`, top run 5 |
+| Hold at FF | no violation | quadrant +9.6 ps after the tree, -23.4 ps signed off, -7.9 ps on run 17's route (SPEF); top +9.6 ps after its tree, -117 ps signed off; flat -58.1 ps in both modes | quadrant runs 10 and 17, top run 5 |
+| Routing | clean on M1 to M6, every third M6 track free | quadrant: 60,968 violations signed off after a three-pass route (run 10); the present flow 233 global overflow and 198 router violations after twenty passes (run 16), 331 (run 17), not signed off; top: global route without overflow, 5,600 violations signed off after two passes | `runs/quadrant_run_16.rst`, `signoff run`, top run 5 |
 | Clock skew at the quadrant ports | at most 47 ps | 39.6 ps on the routed quadrant | `signoff run`, run 10 |
 | AXI clock | 530 MHz, divided | constrained as a generated clock on the gate | `constraints/` |
 | Uncertainty | 28 ps setup, 8 ps hold | in every SDC | `constraints/` |
