@@ -96,6 +96,37 @@ foreach inst $changed {
     }
   }
 }
+# The router computes pin access afresh for the cells beside a new or
+# resized one, and run 17's incremental route stopped on such a cell's
+# untouched pin (DRT-1231). The nets of every cell in the same row within
+# five sites of a changed one are rerouted too.
+set reach [expr {5 * 54}]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+foreach inst $changed {
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach neighbour [dict get $rows [$box yMin]] {
+    set other [$neighbour getBBox]
+    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} {
+      continue
+    }
+    foreach iterm [$neighbour getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched $net
+      }
+    }
+  }
+}
+
 set touched [lsort -unique $touched]
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
@@ -105,9 +136,12 @@ foreach net $touched {
 puts "Nets rerouted: [llength $touched]"
 global_route -end_incremental -allow_congestion
 
+# The fallback keeps the guides. Run 17's fallback had routed every net
+# again through an incremental global route, and its detailed route was
+# still at 7,000 violations after fourteen passes, against 457 in the
+# route stage.
 if {[catch {detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 19 -verbose 1} message]} {
   puts "Incremental route failed: $message"
-  global_route -start_incremental -allow_congestion
   set all 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -116,7 +150,6 @@ if {[catch {detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 1
     }
   }
   puts "Nets rerouted: $all"
-  global_route -end_incremental -allow_congestion
   detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 19 -verbose 1
 }
 
