@@ -71,7 +71,7 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Hold        Overflow   D
 17     detailed route, 20      -162.8 (e)  -64.1 (e)    -7.9 (e)    233 (d)    331     not read
        passes
 17     ECO on the SPEF,        -4.2 (f)   -0.006 (f)   -12.8 (f)   233 (d)    -       not read
-       whole design rerouted
+       reroute stopped
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
 (a) Ten rounds, with 5% of M3 and M5 held back. (b) On the global
@@ -85,8 +85,10 @@ session had left the slow corner on pin loads and read +41.7 ps and
 -22.3 ps, as every earlier ECO had. (f) The ECO's own estimate after
 repair and before its reroute, on which the new nets have no
 parasitics; the reroute of 6,072 nets was stopped in its first pass to
-free memory for run 17. Run 17's reroute fell back to the whole design
-(DRT-1231) and had not ended when the table was written. (g) On the global router's wires after design,
+free memory for run 17. Run 17's first reroute fell back to the whole
+design (DRT-1231) and was stopped at 7,006 violations. The second,
+with the neighbours' nets rerouted as well, had not ended when the
+table was written. (g) On the global router's wires after design,
 setup and hold repair and the incremental route.
 
 Runs 1 and 2 report global placement. Run 6 tried exclusive fences and
@@ -165,12 +167,16 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Drop        Overflow   D
 9b     clock tree (e)          -154.9      -3.310       not run     -          -       not read
 9b     global route, stopped   -1,362.8    -1,500.3     not run     0          -       not read
        (d)
+10     detailed placement (f)  +2.7        0            not run     not run    -       not read
+10     clock tree              -69.5       -1.751       not run     -          -       not read
+10     global route, two       -147.7 (a)  -7.3 (a)     not run     0          -       not read
+       repair rounds
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
 (a) On the router's wires, with both corners loaded, for run 4 before
 repair, for run 5 after repair and the last incremental route, and
-for runs 6 and 7 after setup repair, before hold repair, and for run
-8c after the two repair rounds that follow the last reroute. (b)
+for runs 6 and 7 after setup repair, before hold repair, and for runs
+8c and 10 after the two repair rounds that follow the last reroute. (b)
 On extracted wires of a route that still holds its violations, so only
 an estimate. Run 4's route also left 32 clock delay nets unrouted. (c) Run 5 with the
 quadrants' clock-tree views, at the start of its clock tree stage. Run
@@ -183,7 +189,8 @@ read the same way.
 set the worst paths from placement on, and run 8 has the wider north
 strip that was taken out again. (e) Placed without the routability
 mode, three threads in every stage; run 9b with a changed uniform
-writeback select that was not adopted.
+writeback select that was not adopted. (f) Views of quadrant run 17's
+routed database and its SPEF, before the quadrant's ECO.
 
 Run 4 takes its quadrant views from the routed quadrant, timed with its 
 tree. Its hold after the tree was -92.0 ps at FF. The records are listed
@@ -205,6 +212,7 @@ Record                         Subject
                                north strip, branch repeaters
 ``regfile_run_09.rst``         Runs 9 and 9b: placement without the
                                routability mode
+``regfile_run_10.rst``         Run 10: views of quadrant run 17's routed block
 =============================  ===============================================
 
 ``regfile_5_place.png`` shows the placed top of run 5: quadrants in

@@ -85,19 +85,27 @@ The incremental detailed route then stopped before its first pass:
     Incremental route failed: DRT-1231
     Nets rerouted: 41111
 
-The stage's fallback took the wires off every net and routed the
-quadrant again on its guides, which costs about as long as the route
-stage itself. It was in that route when this record was written.
+The stage's fallback took the wires off every net, routed them all
+again through an incremental global route and then in detail. That
+route stood at 7,006 violations after fourteen passes, against 457 at
+the same pass in the route stage, and it was stopped.
+
+The pin that stopped the route belongs to a register that the ECO had
+not changed. The router works out pin access afresh beside the new and
+resized cells, so the ECO now also takes the wires off the nets of
+every cell within five sites in the same row of a changed cell, and its
+fallback keeps the guides instead of routing every net again globally.
+Run again with both changes, the ECO rerouted 3,872 nets, passed the
+point where the first attempt had stopped, and fell from 36,245
+violations after its first pass to 294 after its seventeenth. The
+eighteenth rose to 1,236 and the nineteenth fell to 583. It was in its
+last pass when this record was written.
 
 6. Open
 =======
 
-- The ECO's reroute, then the finish stage, GDS, views and a full
-  sign-off of run 17.
-- The pin that stopped the incremental route is a scan enable pin of an
-  unchanged register. Taking the wires off the nets of the pins that
-  DRT-1231 names and trying again, before the whole design is rerouted,
-  is the next change to the ECO's fallback.
+- The end of the ECO's reroute, then the finish stage, GDS, views and a
+  full sign-off of run 17.
 - Hold repair in the ECO needs parasitics on the nets that setup repair
   changed.
 - The remaining router violations at the stacked supply vias.
