@@ -68,9 +68,11 @@ stage of its own. Run 17, the first route with that repair, read
 violations after twenty passes, nearly all beside the stacked supply
 vias in the west logic column (`runs/quadrant_run_17.rst`). Its ECO
 reached -4.2 ps on its own estimate, and its incremental reroute
-stopped on a pin without access point (DRT-1231), so the stage routed
-the whole design again. That route, the finish stage and the views had
-not ended when this status was written.
+stopped on a pin without access point (DRT-1231). The ECO now also
+reroutes the nets of the changed cells' neighbours, and run 17's second
+reroute passed that point and fell to 294 violations after seventeen
+passes. Its end, the finish stage and the views had not come when this
+status was written.
 
 The top of run 5 (views of quadrant run 10's clock tree) has a full
 `signoff run`, recorded in `runs/signoff.csv`
@@ -93,7 +95,11 @@ of their aim on the route. The repeaters stay in the flow, and the strip
 split is even again. Runs 9 and 9b (`runs/regfile_run_09.rst`) placed
 the top without the routability mode: its own registers then met setup
 at placement and after the tree, but the global route took 74,600 um
-more wire and lost 550 ps, so the mode stays. Flat timing across both
+more wire and lost 550 ps, so the mode stays. Run 10
+(`runs/regfile_run_10.rst`), on views of quadrant run 17's routed
+block, ended its global route stage at -147.7 ps of setup and -140.5 ps
+of hold, with the load writeback and the event counters as its worst
+paths. Flat timing across both
 levels ran in both modes on the final netlists of top run 5 and quadrant
 run 10: -834.5 ps of setup at SS in the functional mode, hold -58.1 ps
 at FF in both modes, and the shift mode's setup met. The flat bench
