@@ -171,6 +171,10 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Drop        Overflow   D
 10     clock tree              -69.5       -1.751       not run     -          -       not read
 10     global route, two       -147.7 (a)  -7.3 (a)     not run     0          -       not read
        repair rounds
+11     detailed placement (f)  +1.8        0            not run     not run    -       not read
+11     clock tree              -75.7       -1.716       not run     -          -       not read
+11     global route, stopped   -2,048.9    -1,387.0     not run     0          -       not read
+       (d)
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
 (a) On the router's wires, with both corners loaded, for run 4 before
@@ -190,7 +194,8 @@ set the worst paths from placement on, and run 8 has the wider north
 strip that was taken out again. (e) Placed without the routability
 mode, three threads in every stage; run 9b with a changed uniform
 writeback select that was not adopted. (f) Views of quadrant run 17's
-routed database and its SPEF, before the quadrant's ECO.
+routed database and its SPEF, before the quadrant's ECO. Run 11 has
+the top's registers moved into the spine after global placement.
 
 Run 4 takes its quadrant views from the routed quadrant, timed with its 
 tree. Its hold after the tree was -92.0 ps at FF. The records are listed
@@ -213,6 +218,8 @@ Record                         Subject
 ``regfile_run_09.rst``         Runs 9 and 9b: placement without the
                                routability mode
 ``regfile_run_10.rst``         Run 10: views of quadrant run 17's routed block
+``regfile_run_11.rst``         Run 11: the channel registers' clock, registers
+                               moved into the spine
 =============================  ===============================================
 
 ``regfile_5_place.png`` shows the placed top of run 5: quadrants in

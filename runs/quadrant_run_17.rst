@@ -92,16 +92,56 @@ the same pass in the route stage, and it was stopped.
 
 The pin that stopped the route belongs to a register that the ECO had
 not changed. The router works out pin access afresh beside the new and
-resized cells, so the ECO now also takes the wires off the nets of
+resized cells, so the ECO then also took the wires off the nets of
 every cell within five sites in the same row of a changed cell, and its
-fallback keeps the guides instead of routing every net again globally.
-Run again with both changes, the ECO rerouted 3,872 nets, passed the
-point where the first attempt had stopped, and fell from 36,245
-violations after its first pass to 294 after its seventeenth. The
-eighteenth rose to 1,236 and the nineteenth fell to 583. It was in its
-last pass when this record was written.
+fallback kept the guides instead of routing every net again globally.
+Run again with both changes, the ECO rerouted 3,872 nets and passed the
+point where the first attempt had stopped. Its route ended with 413
+violations after twenty passes (36,245 after the first, 294 after the
+seventeenth).
 
-6. Open
+The finish stage then read -474.4 ps of setup at SS and -1.7 ps of hold
+on the extracted route, with -319.7 ns in all (``9_finish.log``),
+against -162.8 ps before the ECO. The worst paths run from
+``release_valid`` to the ``u_output.operand_data`` registers, and one
+buffer on them took 477 ps for a net of 78.5 fF:
+
+::
+
+     9   78.5   25.3   34.3 1007.0 v place10606/Y (BUFx6f_ASAP7_75t_L)
+     8    7.3   63.4  477.1 1484.0 v place10605/Y (BUFx6f_ASAP7_75t_SL)
+
+The incremental global route of the 3,872 nets had ended with
+congestion (GRT-0115), and the nets were longer on the ECO's database
+than on the route's. Compared net by net, 45 grew by more than 20 um,
+and the longest growth was 219 um (``net10573``, 176.8 um to 395.8 um,
+and ``release_valid`` from 84.5 um to 201.6 um). The repair had sized
+and buffered on wire load models for every net that it changed, and the
+detours of the reroute came on top.
+
+6. ECO by Vt swaps
+==================
+
+A Vt swap keeps the cell's footprint and pins, so it needs no new
+wires. Read on the routed SPEF, setup repair by Vt swaps alone (with
+its last gasp, which sized 15 cells up and swapped pins on 8) took the
+quadrant from -162.8 ps to -48.6 ps and from -64.1 ns to -3.5 ns, with
+1,649 cells swapped and the SLVT share going from 2.2% to 6.2%. The
+worst path left is the same ``release_valid`` path, whose long net
+from ``place10606`` to ``place10605`` (42.2 fF) takes 175.5 ps.
+
+The ECO stage now repairs setup so, then hold with a margin of 5 ps,
+which inserted 228 buffers on 451 endpoints. Only new cells and cells
+of another size count as changed, 241 in all, and 490 nets lost their
+wires. The route stopped before its first pass on a pin without access
+twice, each time on a register that the ECO had not changed
+(``g_collector[1].u_collector.slot[336]``, then
+``u_output.operand_data[636]``). The stage now reads the pin from the
+router's message, takes the wires off the nets of that cell's row
+neighbours and starts the route again, up to five times, and only then
+routes every net again on the kept guides. The third start routed.
+
+7. Open
 =======
 
 - The end of the ECO's reroute, then the finish stage, GDS, views and a

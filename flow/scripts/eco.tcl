@@ -28,11 +28,17 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # ------------------------------------------------------------ snapshot
-# Cells that keep their master and place are locked while the new and
-# resized ones are legalized.
+# A Vt swap keeps the footprint and the pins, so cells are compared by
+# their master without the flavour suffix. Only new cells and cells of
+# another size count as changed, and the others are locked while those
+# are legalized.
+proc footprint {master} {
+  regsub {_(R|L|SL)$} $master {} base
+  return $base
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [footprint [[$inst getMaster] getName]]
 }
 
 proc net_pins {net} {
@@ -48,17 +54,21 @@ foreach net [$block getNets] {
 }
 
 # ------------------------------------------------------------ repair
-# The route still holds congestion, which would stop the incremental
-# global route, so it is allowed.
+# Setup is repaired by Vt swaps, which keep every wire, and the last
+# gasp sizes a few cells up. Resizing and buffering freely (run 17)
+# rerouted 3,872 nets through the congested west column, with detours of
+# up to 219 um, and lost 300 ps. The incremental global route must be
+# open while cells change, or the resizer's callbacks crash.
 global_route -start_incremental -allow_congestion
-repair_design
-repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -setup -sequence vt_swap -repair_tns 100
+report_worst_slack -max -digits 1
+report_tns -digits 1
 repair_timing -hold -hold_margin 5
 
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [footprint [[$inst getMaster] getName]]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -73,11 +83,8 @@ foreach inst [$block getInsts] {
 puts "ECO cells, new or resized: [llength $changed]"
 
 # ------------------------------------------------------------ reroute
-# Nets whose pins changed lose their wires, and so do the nets of moved
-# cells. On an unconverged route the router then stopped on nets that
-# repair had not touched (DRT-1231, run 10), so a failed pass falls back
-# to taking away every wire but the supplies' and routing the whole
-# design again.
+# Nets whose pins changed lose their wires, and so do the nets of new
+# and resized cells.
 set touched {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -108,10 +115,13 @@ foreach inst [$block getInsts] {
   }
   dict lappend rows [[$inst getBBox] yMin] $inst
 }
-foreach inst $changed {
+
+proc neighbour_nets {inst} {
+  global rows reach
+  set nets {}
   set box [$inst getBBox]
   if {![dict exists $rows [$box yMin]]} {
-    continue
+    return $nets
   }
   foreach neighbour [dict get $rows [$box yMin]] {
     set other [$neighbour getBBox]
@@ -121,36 +131,60 @@ foreach inst $changed {
     foreach iterm [$neighbour getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend touched $net
+        lappend nets $net
       }
     }
   }
+  return $nets
 }
 
-set touched [lsort -unique $touched]
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "Nets rerouted: [llength $touched]"
-global_route -end_incremental -allow_congestion
-
-# The fallback keeps the guides. Run 17's fallback had routed every net
-# again through an incremental global route, and its detailed route was
-# still at 7,000 violations after fourteen passes, against 457 in the
-# route stage.
-if {[catch {detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 19 -verbose 1} message]} {
-  puts "Incremental route failed: $message"
-  set all 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+proc release_wires {nets} {
+  set count 0
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr all
+      incr count
     }
   }
-  puts "Nets rerouted: $all"
-  detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 19 -verbose 1
+  return $count
+}
+
+foreach inst $changed {
+  set touched [concat $touched [neighbour_nets $inst]]
+}
+puts "Nets rerouted: [release_wires $touched]"
+global_route -end_incremental -allow_congestion
+
+# A pin that the router cannot reach stops it before its first pass
+# (DRT-1231), on a cell that the ECO did not change. That cell's row
+# neighbours lose their wires too and the route starts again, up to five
+# times. The last resort keeps the guides and routes every net again.
+set attempts 0
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 19 -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  puts "Incremental route failed: $message"
+  incr attempts
+  if {$attempts > 5 || ![regexp {Pin (\S+)/[^/ ]+ does not have access point} $text -> blocked]} {
+    set all {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        lappend all $net
+      }
+    }
+    puts "Nets rerouted: [release_wires $all]"
+    detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 19 -verbose 1
+    break
+  }
+  set inst [$block findInst $blocked]
+  if {$inst eq "NULL"} {
+    error "ECO: no cell $blocked for the pin without access"
+  }
+  puts "Nets around $blocked rerouted: [release_wires [neighbour_nets $inst]]"
 }
 
 write_db $build_dir/8_eco.odb
