@@ -110,11 +110,14 @@ route-quadrant: grt-quadrant
 
 # The last setup and hold misses are mended on the routed database
 eco-quadrant: route-quadrant
-	$(call stage,$(QUADRANT)/8_eco.odb,$(QUADRANT)/7_route.odb flow/scripts/extract.tcl flow/scripts/eco.tcl $(QUADRANT_TCL), \
+	$(call stage,$(QUADRANT)/8_eco.odb,$(QUADRANT)/7_route.odb flow/scripts/extract.tcl flow/scripts/eco.tcl \
+	  flow/scripts/apply_swaps.py $(QUADRANT_TCL), \
 	  EXTRACT_SOURCE=$(QUADRANT)/7_route.odb EXTRACT_SPEF=$(QUADRANT)/7_route.spef $(OPENROAD) flow/scripts/extract.tcl \
 	    2>&1 | tee $(QUADRANT)/8_eco_extract.log && \
 	  ECO_SOURCE=$(QUADRANT)/7_route.odb ECO_SPEF=$(QUADRANT)/7_route.spef $(QUADRANT_RUN) flow/scripts/eco.tcl \
-	    2>&1 | tee $(QUADRANT)/8_eco.log)
+	    2>&1 | tee $(QUADRANT)/8_eco.log && \
+	  ECO_SOURCE=$(QUADRANT)/7_route.odb ECO_SWAPS=$(QUADRANT)/8_eco_swaps.txt ECO_DB=$(QUADRANT)/8_eco.odb \
+	    openroad -python -exit flow/scripts/apply_swaps.py 2>&1 | tee -a $(QUADRANT)/8_eco.log)
 
 finish-quadrant: eco-quadrant
 	$(call stage,$(QUADRANT)/final.odb,$(QUADRANT)/8_eco.odb flow/scripts/finish.tcl $(QUADRANT_TCL), \

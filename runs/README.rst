@@ -72,6 +72,10 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Hold        Overflow   D
        passes
 17     ECO on the SPEF,        -4.2 (f)   -0.006 (f)   -12.8 (f)   233 (d)    -       not read
        reroute stopped
+17     ECO, neighbours         -474.4     -319.7       -1.7        233 (d)    413     not read
+       rerouted, finished
+17     ECO by Vt swaps,        -89.5      -6.1         +0.7        233 (d)    331     57%
+       finished
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
 (a) Ten rounds, with 5% of M3 and M5 held back. (b) On the global

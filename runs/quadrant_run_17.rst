@@ -123,29 +123,56 @@ detours of the reroute came on top.
 ==================
 
 A Vt swap keeps the cell's footprint and pins, so it needs no new
-wires. Read on the routed SPEF, setup repair by Vt swaps alone (with
-its last gasp, which sized 15 cells up and swapped pins on 8) took the
-quadrant from -162.8 ps to -48.6 ps and from -64.1 ns to -3.5 ns, with
-1,649 cells swapped and the SLVT share going from 2.2% to 6.2%. The
-worst path left is the same ``release_valid`` path, whose long net
-from ``place10606`` to ``place10605`` (42.2 fF) takes 175.5 ps.
+wires. Read on the routed SPEF, setup repair by Vt swaps alone took the
+quadrant from -162.8 ps to -89.5 ps and from -64.1 ns to -6.1 ns, with
+1,592 cells swapped. Its last gasp would have reached -48.6 ps, but it
+sized 15 cells up and swapped pins on 8, which needs new wires, and it
+is left out. Hold repair by buffers inserted 228 of them on 451
+endpoints, and so the ECO now repairs hold by slowing the cells of each
+failing path to RVT where their setup slack is 40 ps or more, clock
+tree cells and registers excepted. That took hold from -7.9 ps to
++0.7 ps with 985 cells, against a margin of 5 ps that it did not reach.
 
-The ECO stage now repairs setup so, then hold with a margin of 5 ps,
-which inserted 228 buffers on 451 endpoints. Only new cells and cells
-of another size count as changed, 241 in all, and 490 nets lost their
-wires. The route stopped before its first pass on a pin without access
-twice, each time on a register that the ECO had not changed
-(``g_collector[1].u_collector.slot[336]``, then
-``u_output.operand_data[636]``). The stage now reads the pin from the
-router's message, takes the wires off the nets of that cell's row
-neighbours and starts the route again, up to five times, and only then
-routes every net again on the kept guides. The third start routed.
+Three attempts on the way failed, and their causes shaped the stage:
+
+- Resizing with hold buffers (241 changed cells, 490 nets without
+  wires) stopped the route twice before its first pass on a pin without
+  access (DRT-1231), on registers that the ECO had not changed. Started
+  again in the same session, the route stood at 24,049 violations after
+  thirteen passes and was stopped.
+- The first route of every attempt met far more violations than the
+  changed nets explain (52,350 after its first pass), because closing
+  the incremental global route had taken the wires off every net of a
+  swapped cell. A test swap of 200 cells left 7 nets without wires
+  before ``global_route -end_incremental`` and 530 after it.
+- Leaving the global route open was not enough: the finish stage read
+  -15.7 ps of setup and -42.0 ps of hold, since the resizer's own
+  updates had taken the wires off 4,439 nets.
+
+The ECO session therefore writes a list of swaps and no database, and
+``apply_swaps.py`` makes each swap on the routed database with no
+router attached. Run so, it applied 2,577 swaps and left no signal net
+without wires, and the finish stage read the same figures as the ECO:
+
+=================================  ==============  ==============
+Figure                             Routed          Final
+=================================  ==============  ==============
+Setup, SS                          -162.8 ps       -89.5 ps
+Setup, negative total              -64.1 ns        -6.1 ns
+Hold, FF                           -7.9 ps         +0.7 ps
+Router violations                  331             331
+=================================  ==============  ==============
+
+The worst setup path is the release path from ``release_valid`` to
+``u_output.operand_data``, whose net from ``place10606`` to
+``place10605`` (42.2 fF) takes 175.5 ps. The views, one corner to a
+session, read -32.6 ps of setup and +36.7 ps of hold at SS, +10.9 ps of
+hold at FF. Their abstract differs from the routed one only in the RVT
+implant layers that the swaps brought.
 
 7. Open
 =======
 
-- The end of the ECO's reroute, then the finish stage, GDS, views and a
-  full sign-off of run 17.
-- Hold repair in the ECO needs parasitics on the nets that setup repair
-  changed.
+- The full sign-off of run 17's final database.
+- The release path's long net, which only new wires can mend.
 - The remaining router violations at the stacked supply vias.

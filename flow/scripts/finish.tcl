@@ -15,10 +15,10 @@ set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------ filler
 # Decaps first, so that most of the free row length holds capacitance.
-# Each flavour has its own fillers, because a gap beside an SLVT cell
-# must keep its implant.
+# Each flavour has its own fillers, because a gap beside an SLVT or RVT
+# cell must keep its implant.
 set fillers {}
-foreach flavour {L SL} {
+foreach flavour {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fillers ${cell}_ASAP7_75t_$flavour
   }
