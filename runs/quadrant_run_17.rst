@@ -170,9 +170,38 @@ session, read -32.6 ps of setup and +36.7 ps of hold at SS, +10.9 ps of
 hold at FF. Their abstract differs from the routed one only in the RVT
 implant layers that the swaps brought.
 
-7. Open
+7. Sign-off
+===========
+
+``signoff run signoff/quadrant.toml --record`` on the final database
+and GDS gave SIGNOFF FAIL with 21 checks passed, clocks failed, and
+routing, DRC, LVS, slack and electrical open (their rows in
+``signoff/pending``). The figures went to ``runs/signoff.csv``.
+
+::
+
+    FAIL  clocks       8 of 10 items passed, 954 s
+            fail port_skew/func/SS/core_clk: 0.053853 ns (at most 0.04715), g_collector[0].u_collector.slot[204]$_DFF_P_/CLK at 0.4448, mean 0.3909; 190 of 4878 port registers over
+    OPEN  slack        35 of 36 items passed, 131 s
+            fail setup/func/SS: -0.08947 ns (at least 0), g_collector[0].u_collector.warp[2]$_DFFE_PP_/QN to g_collector[0].u_collector.ready$_SDFF_PN0_/D; 726 of 12756 endpoints miss, by 9.249 ns in all
+    OPEN  lvs          6 of 7 items passed, 134 s
+            fail shorts: 30 shorts: VSS to _20407_, net10812 to net9826, _01906_ to _24002_, ...
+    OPEN  drc          3 of 6 items passed, 715 s
+            note: the deck ran on 38 of the die's 189 windows; --seed draws others
+    SIGNOFF FAIL quadrant (not signed off): 21 passed; failed: clocks; open: routing, drc, lvs, slack, electrical
+
+Hold passed at every corner (+2.2 ps at its worst). Against run 10's
+sign-off, setup went from -583 ps to -89.5 ps, the router's count from
+60,968 to 331, the shorts from 508 to 30 and the slew misses at SS from
+870 to 291 (worst 0.418 ns). The port skew (53.9 ps against 47.15 ps)
+was 39.6 ps in run 10 and is a new miss. Every routing, DRC and LVS item
+lies in the west logic column. The DRC deck sampled 38 of 189 windows.
+The scan shift simulation passed on the final netlist (16 chains, 5,210
+registers).
+
+8. Open
 =======
 
-- The full sign-off of run 17's final database.
+- The port skew at the collector slot registers.
 - The release path's long net, which only new wires can mend.
 - The remaining router violations at the stacked supply vias.
