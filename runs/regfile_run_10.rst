@@ -48,10 +48,36 @@ misses lie on the event counters' capture registers
 (``u_counters.merge_capture`` -140.5 ps) and on ``u_load.capture_mask``
 (-49.3 ps). Hold repair inserted 67 buffers and stopped with RSZ-0064.
 
-3. Open
+3. Detailed route
+=================
+
+The detailed route started from the global route stage's database with
+six threads. It fell fast and ran out of memory in its twelfth pass:
+
+::
+
+    pass   0      1     2     3    4    5   6   7   8   9  10
+         21717  5389  4334  461  141  90  64  64  19  12  12
+
+    [INFO DRT-0195] Start 8th stubborn tiles iteration.
+    [INFO DRT-0267] cpu time = 01:36:59, elapsed time = 00:17:01, memory = 44788.64 (MB), peak = 46336.81 (MB)
+    [INFO DRT-0195] Start 11th stubborn tiles iteration.
+    Out of memory: Killed process 2100 (openroad.bin) total-vm:47917300kB, anon-rss:47180332kB
+
+The passes before the ninth held about 20 GB. The router's first pass
+over stubborn tiles took 46.3 GB of the machine's 47 GB and kept 44.8
+GB afterwards, and the second one was killed while a CI run of some
+2 GB shared the machine. The route was started again with the passes
+capped at eight (``ROUTE_PASSES=7``), ending before the first pass over
+stubborn tiles.
+
+4. Open
 =======
 
-The run rests on views of a quadrant that had not had its ECO, so its
-figures are estimates for the final top. The load path, where setup
-and hold meet on the same registers, and the counters' hold are the
-top's next work.
+The run was placed and routed on views of a quadrant that had not had
+its ECO. Quadrant run 17's final abstract differs from those views only
+in the RVT implant layers that its Vt swaps brought, so the route holds,
+and the finish stage and sign-off take the final views. The load path,
+where setup and hold meet on the same registers, the channel
+registers' clock (``runs/regfile_run_11.rst``) and the router's memory
+on stubborn tiles are the top's next work.

@@ -40,98 +40,63 @@ read rows are gathered by generate loops, because Icarus could not
 elaborate the earlier loop and the four-state reset check could not run.
 Sign-off's `rtl` check proves the routed quadrant equal to the new text.
 
-The quadrant of run 10 went through every stage, its ECO included, to
-GDS and views, and a full `signoff run` of it is recorded in
-`runs/signoff.csv`. Sign-off passes 21 checks, the port skew among them,
-and leaves routing, DRC, LVS, slack and electrical open, all tied to its
-detailed route, which was stopped after three passes. Floorplan trials on
-the same netlist (`runs/quadrant_floorplan.rst`) led to the floorplan
-that the flow now uses: each lane pair's macros in a block of two columns
-and two tiers, sparser supply stacks and a lower placement density. The
-three-pass limit turned out to be the main cause of the unconverged
-routes: the router's second and third passes share one ripup mode, and
-the count drops from the fourth pass on. Run 16, the present flow, fell
-from 42,398 violations after its first pass to 227 after its sixteenth
-(`runs/quadrant_run_16.rst`). The route now ends after twenty passes,
-and run 16's ended with 198. Timed on its own SPEF, run 16's routed
-quadrant misses setup by 515.4 ps and hold by 30.1 ps, after -13.4 ps
-after the tree and -399.6 ps on the global route: routing detours cost
-the quadrant some 400 ps, as they cost the top. Every ECO up to run 16
-had extracted in the session that repaired, which left the slow corner
-on pin loads and read the routed quadrant as meeting setup (+41.7 ps
-for run 16, +26.8 ps for run 10, which sign-off put at -583 ps). The ECO
-and finish stages now read the SPEF for each corner. Repaired on the
-router's estimate, run 16's global route reached -20.0 ps of setup, so
-the route stage now repairs before the detailed route, in a global route
-stage of its own. Run 17, the first route with that repair, read
--162.8 ps of setup and -7.9 ps of hold on its SPEF, with 331 router
-violations after twenty passes, nearly all beside the stacked supply
-vias in the west logic column (`runs/quadrant_run_17.rst`). Its ECO
-reached -4.2 ps on its own estimate, and its incremental reroute
-stopped on a pin without access point (DRT-1231). The ECO now also
-reroutes the nets of the changed cells' neighbours, and run 17's second
-reroute passed that point and fell to 294 violations after seventeen
-passes. Its end, the finish stage and the views had not come when this
-status was written.
+Quadrant run 17 is the first quadrant built by the present flow from
+synthesis to GDS and views with a full `signoff run`, recorded in
+`runs/signoff.csv` (`runs/quadrant_run_17.rst`). Its global route is
+repaired before the detailed route, which ends after twenty passes with
+331 violations, all in the west logic column beside the stacked supply
+vias. Its ECO swaps Vt flavours alone on the routed database, 2,577
+cells, so that no wire changes: setup from -162.8 ps to -89.5 ps, hold
+from -7.9 ps to +0.7 ps on the route's own SPEF. Earlier ECOs that
+resized and buffered had their reroutes detour nets by up to 219 um and
+lose 300 ps, and the incremental global route that they ran through
+had taken the wires off every net of a swapped cell. Sign-off passes 21
+checks, hold among them, fails the port skew (53.9 ps against
+47.15 ps) and leaves routing, DRC, LVS (30 shorts), slack (-89.5 ps)
+and electrical (291 slew misses at SS) open. The scan shift simulation
+passes on its final netlist.
 
-The top of run 5 (views of quadrant run 10's clock tree) has a full
-`signoff run`, recorded in `runs/signoff.csv`
-(`runs/regfile_run_05.rst` section 7). Thirteen checks pass outright,
-and equivalence, gate-level simulation, crossings, grid, power,
-structure, static drop (1.77% VDD, 1.33% VSS against the top's 2.0%)
-and parasitics pass their items. Routing (5,600 violations after two
-capped passes), DRC, LVS, slack (-514 ps setup at SS, -117 ps hold at
-FF), clocks, electrical and levels stay open. The GDS lacked the
-router's patches, because the finish stage wrote its DEF after
-extraction; it now writes it first. Runs 6 and 7 (`runs/regfile_run_06.rst`)
-traced the top's loss of some 600 ps from the clock tree to the global
-route to long boundary nets that detour around a full north strip, and
-to quadrant clock branches made mostly of wire. Runs 8 and 8b
-(`runs/regfile_run_08.rst`), the first against a routed quadrant's
-final views (run 10's), showed that a wider north strip made the global
-route worse (-1,450.6 ps against -809.9 ps) and that a repeater every
-40 um on each quadrant branch keeps the quadrant clock pins within 35 ps
-of their aim on the route. The repeaters stay in the flow, and the strip
-split is even again. Runs 9 and 9b (`runs/regfile_run_09.rst`) placed
-the top without the routability mode: its own registers then met setup
-at placement and after the tree, but the global route took 74,600 um
-more wire and lost 550 ps, so the mode stays. Run 10
-(`runs/regfile_run_10.rst`), on views of quadrant run 17's routed
-block, ended its global route stage at -147.7 ps of setup and -140.5 ps
-of hold, with the load writeback and the event counters as its worst
-paths. Flat timing across both
-levels ran in both modes on the final netlists of top run 5 and quadrant
-run 10: -834.5 ps of setup at SS in the functional mode, hold -58.1 ps
-at FF in both modes, and the shift mode's setup met. The flat bench
-passed on the same final netlists with an operand latency of 5 cycles.
-The scan shift simulation passes on both levels' final netlists.
+The top of run 5 (views of quadrant run 10's clock tree) has the last
+full `signoff run` of the top (`runs/regfile_run_05.rst` section 7).
+Run 10 (`runs/regfile_run_10.rst`), on views of quadrant run 17's
+routed block, ended its global route stage at -147.7 ps of setup and
+-140.5 ps of hold. Its hold misses lie on registers in the channels,
+whose clock crosses a quadrant where the top has one M6 track in three,
+and a detour of such a clock net cost them 250 ps of skew. Moving those
+registers into the spine (run 11) grew the global route by 284,000 um
+and was not adopted. Run 10's detailed route ran eleven passes down to
+12 violations, and was killed for memory in its twelfth, a pass over
+stubborn tiles that takes some 46 GB with six threads. It is being
+routed again with eight passes. Flat timing across both levels, the
+flat bench and the scan shift of the top last ran on top run 5 and
+quadrant run 10, with -834.5 ps of setup and -58.1 ps of hold flat.
 
 The targets and the figures measured so far are given below. Each figure
 names the run that produced it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, quadrant | 1.06 GHz, WNS >= 0 | +0.5 ps after the clock tree, estimated wires; -583.4 ps signed off on the unconverged route (run 10); -515.4 ps on run 16's route and -162.8 ps on run 17's, read from their SPEF, not signed off | `runs/quadrant_route.rst`, `runs/quadrant_run_16.rst`, `runs/quadrant_run_17.rst`, runs 10, 16 and 17 |
+| Core clock at SS, quadrant | 1.06 GHz, WNS >= 0 | -89.5 ps signed off after the ECO of Vt swaps (726 of 12,756 endpoints); -162.8 ps on the route before it | `signoff run`, `runs/quadrant_run_17.rst`, run 17 |
 | Core clock at SS, top | 1.06 GHz, WNS >= 0 | -24.0 ps after the clock tree, estimated wires; -514 ps signed off after two routing passes; flat -834.5 ps | `signoff run`, `runs/regfile_run_05.rst`, run 5 |
-| Hold at FF | no violation | quadrant +9.6 ps after the tree, -23.4 ps signed off, -7.9 ps on run 17's route (SPEF); top +9.6 ps after its tree, -117 ps signed off; flat -58.1 ps in both modes | quadrant runs 10 and 17, top run 5 |
-| Routing | clean on M1 to M6, every third M6 track free | quadrant: 60,968 violations signed off after a three-pass route (run 10); the present flow 233 global overflow and 198 router violations after twenty passes (run 16), 331 (run 17), not signed off; top: global route without overflow, 5,600 violations signed off after two passes | `runs/quadrant_run_16.rst`, `signoff run`, top run 5 |
-| Clock skew at the quadrant ports | at most 47 ps | 39.6 ps on the routed quadrant | `signoff run`, run 10 |
+| Hold at FF | no violation | quadrant +2.2 ps signed off (run 17); top -117 ps signed off (run 5), -140.5 ps at run 10's global route; flat -58.1 ps in both modes (top run 5, quadrant run 10) | `signoff run`, quadrant run 17, top runs 5 and 10 |
+| Routing | clean on M1 to M6, every third M6 track free | quadrant: 331 router violations after twenty passes, signed off (run 17); top: global route without overflow, 5,600 violations signed off after two passes (run 5), 12 after eleven passes (run 10, not finished) | `signoff run`, `runs/quadrant_run_17.rst`, top runs 5 and 10 |
+| Clock skew at the quadrant ports | at most 47 ps | 53.9 ps at SS signed off (run 17, 190 of 4,878 port registers); 39.6 ps in run 10 | `signoff run`, quadrant runs 10 and 17 |
 | AXI clock | 530 MHz, divided | constrained as a generated clock on the gate | `constraints/` |
 | Uncertainty | 28 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | SLVT share | at most 25% of cells | quadrant 0.23%, top 1.68%, flat 0.54% on final databases | `make check-vt`, quadrant run 10, top run 5 |
 | Starting utilization | 53% | quadrant 52.8% at the floorplan | `doc/plan.rst` section 9.5 |
 | Channels | at most 12 um | 12.000 um | `make check-floorplan-top` |
-| Static drop, quadrant share | 1.0% per rail | 0.41% signed off (run 10); 0.58% with the new grid (run 15, `--only power,ir`) | `signoff run`, `runs/quadrant_floorplan.rst` |
+| Static drop, quadrant share | 1.0% per rail | 0.55% VDD, 0.58% VSS signed off | `signoff run`, run 17 |
 | Static drop, top share | 2.0% per rail | 1.77% VDD, 1.33% VSS signed off | `signoff run --only structure,ir`, top run 5 |
 | Operand latency | at most 7 cycles | 5 cycles on RTL, and on the final netlists of both levels | bench `+test=workload`, `make flat-bench`, top run 5 and quadrant run 10 |
 | Dispatch rate, conflict-free | 100% | 100% | bench `+test=workload` |
 | Dispatch rate, merged reads | reported | 75.19% (three collectors) | bench `+test=workload` |
-| Quadrant power, workload at TT | reported | 109.1 mW, of which 87.0 mW macros | `signoff run`, run 10 |
+| Quadrant power, workload at TT | reported | 109.0 mW | `signoff run`, run 17 |
 | Block power, workload at TT | reported | 470.8 mW, of which 452.2 mW macros (each quadrant with its own run's figure) | `signoff run`, top run 5 |
-| Quadrant cells | about 26,000 | 35,413 synthesized | `make synth-quadrant`, run 10 |
+| Quadrant cells | about 26,000 | 35,413 synthesized | `make synth-quadrant`, runs 10 and 17 |
 | Top cells | about 16,000 | 27,196 synthesized | `make synth-regfile` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
-| Mutants, quadrant draw | 85% and 70% | 28 of 30, 19 of 20 | `signoff run`, run 10 |
+| Mutants, quadrant draw | 85% and 70% | 28 of 30, 19 of 20 | `signoff run`, runs 10 and 17 |
 | Mutants, top draw | 85% and 70% | 28 of 30, 20 of 20 | `signoff run signoff/regfile.toml --only mutants` |
 
 Random seeds 1 to 300 of the bench's random run pass. The macro power of
