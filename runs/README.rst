@@ -175,6 +175,9 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Drop        Overflow   D
 10     clock tree              -69.5       -1.751       not run     -          -       not read
 10     global route, two       -147.7 (a)  -7.3 (a)     not run     0          -       not read
        repair rounds
+10     detailed route, eight   -128.1 (b)  -16.7 (b)    not run     0          64      not read
+       passes, finished
+10     sign-off (g)            -115.1      -15.2        not run     0          64      not read
 11     detailed placement (f)  +1.8        0            not run     not run    -       not read
 11     clock tree              -75.7       -1.716       not run     -          -       not read
 11     global route, stopped   -2,048.9    -1,387.0     not run     0          -       not read
@@ -200,6 +203,8 @@ mode, three threads in every stage; run 9b with a changed uniform
 writeback select that was not adopted. (f) Views of quadrant run 17's
 routed database and its SPEF, before the quadrant's ECO. Run 11 has
 the top's registers moved into the spine after global placement.
+(g) With quadrant run 17's final views and GDS, on a layout made with
+the abstract of its routed block before the ECO.
 
 Run 4 takes its quadrant views from the routed quadrant, timed with its 
 tree. Its hold after the tree was -92.0 ps at FF. The records are listed

@@ -71,13 +71,67 @@ GB afterwards, and the second one was killed while a CI run of some
 capped at eight (``ROUTE_PASSES=7``), ending before the first pass over
 stubborn tiles.
 
-4. Open
+4. Second route, finish and sign-off
+====================================
+
+Capped at eight passes, the route ended with 64 violations and no
+antenna violations (``7_route.log``):
+
+::
+
+    pass   0      1     2     3    4    5   6   7
+         21717  5389  4334  461  141  90  64  64
+
+The finish stage merged quadrant run 17's final GDS and took its final
+views. ``signoff run signoff/regfile.toml --record`` then read:
+
+::
+
+    FAIL  macros       10 of 11 items passed, 415 s
+            fail lef/quadrant: 2 differences from the LEF that the layout was made with: the obstructions on RVTN, the obstructions on RVTP
+    OPEN  slack        26 of 36 items passed, 376 s
+            fail setup/func/SS: -0.11513 ns (at least 0), u_quadrant_3/load_stall to g_uniform[0].u_sram.u_read_gate.u_icg/ENA; 453 of 11023 endpoints miss
+            fail hold/func/FF: -0.10492 ns (at least 0), u_scoreboard.load_mask[21]$_DFF_P_/QN to u_counters.merge_capture[20]$_SDFF_PP0_/SI; 1810 of 11023 endpoints miss
+    OPEN  electrical   7 of 13 items passed, 376 s
+            fail slew/func/SS: 62 pins over; worst clkbuf_leaf_67_core_clk_regs/A 0.5167 ns (at most 0.32)
+    OPEN  lvs          6 of 7 items passed, 691 s
+            fail shorts: 6 shorts: VSS to _02974_ to _05698_ to _07621_, VDD to _01436_ to _14479_ to _22916_, ...
+    OPEN  routing      4 of 10 items passed, 938 s
+
+The top was placed and routed with the abstract of quadrant run 17's
+routed block, before its ECO, and the ``macros`` check finds the two
+implant layers that the ECO's RVT cells added to the final abstract.
+The top must be rebuilt on the final views. The worst slew is the input
+of ``clkbuf_leaf_67``, the leaf of the channel registers whose clock
+detours across quadrant 2, and the worst hold misses are on the same
+registers (section 1 of ``runs/regfile_run_11.rst``). Against run 5's
+sign-off, setup went from -514 ps to -115 ps, hold at FF from -117 ps
+to -105 ps, the shorts from 182 to 6 and the slew misses at SS from 294
+to 62.
+
+Flat timing across both levels (``make flat-timing``) on the final
+netlists of this run and quadrant run 17:
+
+======================  ===============  ===============
+Run                     Top run 5        Top run 10
+======================  ===============  ===============
+func, SS, setup         -834.5 ps        -238.3 ps
+Release loop, ready     -578.7 ps        -36.6 ps
+func, FF, hold          -58.1 ps         -104.9 ps
+shift, SS, setup        met              met
+shift, FF, hold         -58.1 ps         -104.9 ps
+======================  ===============  ===============
+
+The worst flat setup path is on the debug request boundary. The scan
+shift simulation passed on the top's final netlist (76 chains, 24,547
+registers), and the Vt check read 6.06% SLVT in the quadrant, 3.21% at the top and
+5.50% flat.
+
+5. Open
 =======
 
-The run was placed and routed on views of a quadrant that had not had
-its ECO. Quadrant run 17's final abstract differs from those views only
-in the RVT implant layers that its Vt swaps brought, so the route holds,
-and the finish stage and sign-off take the final views. The load path,
+The top must be placed and routed again on quadrant run 17's final
+views. The load path,
 where setup and hold meet on the same registers, the channel
 registers' clock (``runs/regfile_run_11.rst``) and the router's memory
 on stubborn tiles are the top's next work.

@@ -56,20 +56,23 @@ checks, hold among them, fails the port skew (53.9 ps against
 and electrical (291 slew misses at SS) open. The scan shift simulation
 passes on its final netlist.
 
-The top of run 5 (views of quadrant run 10's clock tree) has the last
-full `signoff run` of the top (`runs/regfile_run_05.rst` section 7).
-Run 10 (`runs/regfile_run_10.rst`), on views of quadrant run 17's
-routed block, ended its global route stage at -147.7 ps of setup and
--140.5 ps of hold. Its hold misses lie on registers in the channels,
-whose clock crosses a quadrant where the top has one M6 track in three,
-and a detour of such a clock net cost them 250 ps of skew. Moving those
-registers into the spine (run 11) grew the global route by 284,000 um
-and was not adopted. Run 10's detailed route ran eleven passes down to
-12 violations, and was killed for memory in its twelfth, a pass over
-stubborn tiles that takes some 46 GB with six threads. It is being
-routed again with eight passes. Flat timing across both levels, the
-flat bench and the scan shift of the top last ran on top run 5 and
-quadrant run 10, with -834.5 ps of setup and -58.1 ps of hold flat.
+Top run 10 (`runs/regfile_run_10.rst`) is the first top built on
+quadrant run 17 and carried to GDS, with a full `signoff run` recorded
+in `runs/signoff.csv`. It was placed and routed with the abstract of
+quadrant run 17's routed block, before the ECO, and the sign-off's
+`macros` check fails on the two implant layers that the ECO's RVT cells
+added, so the top must be rebuilt on the final views. Its detailed
+route is capped at eight passes (64 violations), because the router's
+first pass over stubborn tiles takes some 46 GB of the machine's 47 with
+six threads. Sign-off reads -115.1 ps of setup at SS, -104.9 ps of hold
+at FF and 6 shorts. The worst hold misses and slews lie on registers in
+the channels, whose clock crosses a quadrant where the top has one M6
+track in three and detours there. Moving those registers into the spine
+(run 11) grew the global route by 284,000 um and was not adopted. Flat
+timing across both levels on the final netlists of top run 10 and
+quadrant run 17 reads -238.3 ps of setup at SS and -104.9 ps of hold at
+FF in both modes, and the shift mode's setup is met. The scan shift
+simulation passes on both levels' final netlists.
 
 The targets and the figures measured so far are given below. Each figure
 names the run that produced it.
@@ -77,13 +80,13 @@ names the run that produced it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, quadrant | 1.06 GHz, WNS >= 0 | -89.5 ps signed off after the ECO of Vt swaps (726 of 12,756 endpoints); -162.8 ps on the route before it | `signoff run`, `runs/quadrant_run_17.rst`, run 17 |
-| Core clock at SS, top | 1.06 GHz, WNS >= 0 | -24.0 ps after the clock tree, estimated wires; -514 ps signed off after two routing passes; flat -834.5 ps | `signoff run`, `runs/regfile_run_05.rst`, run 5 |
-| Hold at FF | no violation | quadrant +2.2 ps signed off (run 17); top -117 ps signed off (run 5), -140.5 ps at run 10's global route; flat -58.1 ps in both modes (top run 5, quadrant run 10) | `signoff run`, quadrant run 17, top runs 5 and 10 |
-| Routing | clean on M1 to M6, every third M6 track free | quadrant: 331 router violations after twenty passes, signed off (run 17); top: global route without overflow, 5,600 violations signed off after two passes (run 5), 12 after eleven passes (run 10, not finished) | `signoff run`, `runs/quadrant_run_17.rst`, top runs 5 and 10 |
+| Core clock at SS, top | 1.06 GHz, WNS >= 0 | -115.1 ps signed off (453 of 11,023 endpoints); flat -238.3 ps | `signoff run`, `make flat-timing`, `runs/regfile_run_10.rst`, top run 10 |
+| Hold at FF | no violation | quadrant +2.2 ps signed off (run 17); top -104.9 ps signed off (run 10, the channel registers); flat -104.9 ps in both modes (top run 10, quadrant run 17) | `signoff run`, `make flat-timing`, quadrant run 17, top run 10 |
+| Routing | clean on M1 to M6, every third M6 track free | quadrant: 331 router violations after twenty passes, signed off (run 17); top: global route without overflow, 64 violations after a route capped at eight passes, signed off (run 10) | `signoff run`, `runs/quadrant_run_17.rst`, `runs/regfile_run_10.rst` |
 | Clock skew at the quadrant ports | at most 47 ps | 53.9 ps at SS signed off (run 17, 190 of 4,878 port registers); 39.6 ps in run 10 | `signoff run`, quadrant runs 10 and 17 |
 | AXI clock | 530 MHz, divided | constrained as a generated clock on the gate | `constraints/` |
 | Uncertainty | 28 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| SLVT share | at most 25% of cells | quadrant 0.23%, top 1.68%, flat 0.54% on final databases | `make check-vt`, quadrant run 10, top run 5 |
+| SLVT share | at most 25% of cells | quadrant 6.06%, top 3.21%, flat 5.50% on final databases | `make check-vt`, quadrant run 17, top run 10 |
 | Starting utilization | 53% | quadrant 52.8% at the floorplan | `doc/plan.rst` section 9.5 |
 | Channels | at most 12 um | 12.000 um | `make check-floorplan-top` |
 | Static drop, quadrant share | 1.0% per rail | 0.55% VDD, 0.58% VSS signed off | `signoff run`, run 17 |
