@@ -97,6 +97,11 @@ views. ``signoff run signoff/regfile.toml --record`` then read:
     OPEN  lvs          6 of 7 items passed, 691 s
             fail shorts: 6 shorts: VSS to _02974_ to _05698_ to _07621_, VDD to _01436_ to _14479_ to _22916_, ...
     OPEN  routing      4 of 10 items passed, 938 s
+    OPEN  drc          3 of 7 items passed, 2556 s
+            fail rule/M4.W.3: 1512 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (328.63, 173.66) in regfile ...
+    OPEN  clocks       8 of 13 items passed, 2593 s
+            fail port_skew/func/SS/core_clk: 0.11327 ns (at most 0.04715), u_scoreboard.alu_mask[7]$_DFF_P_/CLK at 0.8144, mean 0.7011; 11 of 427 port registers over
+    SIGNOFF FAIL regfile (not signed off): 21 passed; failed: macros; open: routing, drc, lvs, slack, clocks, electrical, levels
 
 The top was placed and routed with the abstract of quadrant run 17's
 routed block, before its ECO, and the ``macros`` check finds the two
@@ -125,7 +130,9 @@ shift, FF, hold         -58.1 ps         -104.9 ps
 The worst flat setup path is on the debug request boundary. The scan
 shift simulation passed on the top's final netlist (76 chains, 24,547
 registers), and the Vt check read 6.06% SLVT in the quadrant, 3.21% at the top and
-5.50% flat.
+5.50% flat. The flat bench passed on both final netlists with an operand
+latency of 5 cycles. Static drop read 1.51% on VDD and 1.33% on VSS,
+and the workload's power 469.4 mW at TT.
 
 5. Open
 =======

@@ -65,7 +65,8 @@ added, so the top must be rebuilt on the final views. Its detailed
 route is capped at eight passes (64 violations), because the router's
 first pass over stubborn tiles takes some 46 GB of the machine's 47 with
 six threads. Sign-off reads -115.1 ps of setup at SS, -104.9 ps of hold
-at FF and 6 shorts. The worst hold misses and slews lie on registers in
+at FF, 6 shorts and a port skew of 113.3 ps. The flat bench passes on
+both final netlists with an operand latency of 5 cycles. The worst hold misses and slews lie on registers in
 the channels, whose clock crosses a quadrant where the top has one M6
 track in three and detours there. Moving those registers into the spine
 (run 11) grew the global route by 284,000 um and was not adopted. Flat
@@ -90,12 +91,12 @@ names the run that produced it.
 | Starting utilization | 53% | quadrant 52.8% at the floorplan | `doc/plan.rst` section 9.5 |
 | Channels | at most 12 um | 12.000 um | `make check-floorplan-top` |
 | Static drop, quadrant share | 1.0% per rail | 0.55% VDD, 0.58% VSS signed off | `signoff run`, run 17 |
-| Static drop, top share | 2.0% per rail | 1.77% VDD, 1.33% VSS signed off | `signoff run --only structure,ir`, top run 5 |
-| Operand latency | at most 7 cycles | 5 cycles on RTL, and on the final netlists of both levels | bench `+test=workload`, `make flat-bench`, top run 5 and quadrant run 10 |
+| Static drop, top share | 2.0% per rail | 1.51% VDD, 1.33% VSS signed off | `signoff run`, top run 10 |
+| Operand latency | at most 7 cycles | 5 cycles on RTL, and on the final netlists of both levels | bench `+test=workload`, `make flat-bench`, top run 10 and quadrant run 17 |
 | Dispatch rate, conflict-free | 100% | 100% | bench `+test=workload` |
 | Dispatch rate, merged reads | reported | 75.19% (three collectors) | bench `+test=workload` |
 | Quadrant power, workload at TT | reported | 109.0 mW | `signoff run`, run 17 |
-| Block power, workload at TT | reported | 470.8 mW, of which 452.2 mW macros (each quadrant with its own run's figure) | `signoff run`, top run 5 |
+| Block power, workload at TT | reported | 469.4 mW (each quadrant with its own run's figure) | `signoff run`, top run 10 |
 | Quadrant cells | about 26,000 | 35,413 synthesized | `make synth-quadrant`, runs 10 and 17 |
 | Top cells | about 16,000 | 27,196 synthesized | `make synth-regfile` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
