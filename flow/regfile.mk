@@ -10,59 +10,64 @@ TOP_VT          ?= LVT RVT SLVT
 TOP_OPENROAD    := $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) openroad -exit -no_init -threads $(TOP_THREADS)
 
 # ------------------------------------------------------------ quadrant views
-# The views come from the final quadrant, timed with its SPEF. An earlier
-# database can be named instead, for example QUADRANT_SOURCE=$(QUADRANT)/6_cts.odb,
-# which the views then take as it stands.
-QUADRANT_VIEWS  := $(QUADRANT)/views
-QUADRANT_SOURCE ?= $(QUADRANT)/final.odb
-QUADRANT_SPEF   := $(if $(filter %/final.odb,$(QUADRANT_SOURCE)),$(QUADRANT)/final.spef)
-VIEW_PREREQ     := $(if $(QUADRANT_SPEF),gds-quadrant)
-QUADRANT_LEF    := $(QUADRANT_VIEWS)/quadrant.lef
-QUADRANT_LIBS   := $(foreach corner,ss tt ff,$(QUADRANT_VIEWS)/quadrant_$(corner).lib)
-VIEW_RUN        := VIEW_SOURCE=$(QUADRANT_SOURCE) VIEW_DIR=$(QUADRANT_VIEWS) \
-                   $(if $(QUADRANT_SPEF),VIEW_SPEF=$(QUADRANT_SPEF)) \
-                   SDC_FILE=$(QUADRANT_SDC) $(TOP_OPENROAD) flow/scripts/quadrant_views.tcl
-VIEW_INPUTS     := $(QUADRANT_SOURCE) $(QUADRANT_SPEF) flow/scripts/quadrant_views.tcl flow/scripts/timing.tcl $(QUADRANT_SDC)
+# The final views come from the final quadrant, timed with its SPEF. The
+# top is placed and routed on early views of the quadrant's globally
+# routed database, with its tree and wires estimated from the placement,
+# so that it proceeds beside the quadrant's detailed route. The top's
+# last stage and sign-off read the final views. The abstract obstructs
+# every occupied routing layer whole and leaves the implant layers out,
+# so the early and final abstracts differ only if a pin moved.
+#   $(1) target prefix   $(2) views folder   $(3) source database   $(4) SPEF or nothing
+define view_rules
+$(1)-lef $(1)-ss $(1)-tt $(1)-ff: $(if $(4),gds-quadrant,grt-quadrant)
 
-.PHONY: views-quadrant view-quadrant-lef view-quadrant-ss view-quadrant-tt view-quadrant-ff
-
-views-quadrant: view-quadrant-lef view-quadrant-ss view-quadrant-tt view-quadrant-ff
-
-view-quadrant-lef view-quadrant-ss view-quadrant-tt view-quadrant-ff: $(VIEW_PREREQ)
-
-view-quadrant-lef:
-	$(call stage,$(QUADRANT_LEF),$(VIEW_INPUTS), \
-	  VIEW=lef $(VIEW_RUN) 2>&1 | tee $(QUADRANT_VIEWS)/quadrant_lef.log)
+$(1)-lef:
+	$$(call stage,$(2)/quadrant.lef,$(3) $(4) $$(VIEW_SCRIPTS), \
+	  VIEW=lef $$(call view_run,$(2),$(3),$(4)) 2>&1 | tee $(2)/quadrant_lef.log)
 
 # Each corner in a session of its own
-view-quadrant-ss:
-	$(call stage,$(QUADRANT_VIEWS)/quadrant_ss.lib,$(VIEW_INPUTS), \
-	  VIEW=ss $(VIEW_RUN) 2>&1 | tee $(QUADRANT_VIEWS)/quadrant_ss.log)
+$(1)-ss $(1)-tt $(1)-ff: $(1)-%:
+	$$(call stage,$(2)/quadrant_$$*.lib,$(3) $(4) $$(VIEW_SCRIPTS), \
+	  VIEW=$$* $$(call view_run,$(2),$(3),$(4)) 2>&1 | tee $(2)/quadrant_$$*.log)
+endef
 
-view-quadrant-tt:
-	$(call stage,$(QUADRANT_VIEWS)/quadrant_tt.lib,$(VIEW_INPUTS), \
-	  VIEW=tt $(VIEW_RUN) 2>&1 | tee $(QUADRANT_VIEWS)/quadrant_tt.log)
+VIEW_SCRIPTS    := flow/scripts/quadrant_views.tcl flow/scripts/timing.tcl $(QUADRANT_SDC)
+view_run         = VIEW_SOURCE=$(2) VIEW_DIR=$(1) $(if $(3),VIEW_SPEF=$(3)) \
+                   SDC_FILE=$(QUADRANT_SDC) $(TOP_OPENROAD) flow/scripts/quadrant_views.tcl
 
-view-quadrant-ff:
-	$(call stage,$(QUADRANT_VIEWS)/quadrant_ff.lib,$(VIEW_INPUTS), \
-	  VIEW=ff $(VIEW_RUN) 2>&1 | tee $(QUADRANT_VIEWS)/quadrant_ff.log)
+QUADRANT_VIEWS  := $(QUADRANT)/views
+EARLY_VIEWS     := $(QUADRANT)/views_early
+QUADRANT_LEF    := $(QUADRANT_VIEWS)/quadrant.lef
+QUADRANT_LIBS   := $(foreach corner,ss tt ff,$(QUADRANT_VIEWS)/quadrant_$(corner).lib)
+EARLY_LEF       := $(EARLY_VIEWS)/quadrant.lef
+EARLY_LIBS      := $(foreach corner,ss tt ff,$(EARLY_VIEWS)/quadrant_$(corner).lib)
+
+.PHONY: views-quadrant view-quadrant-lef view-quadrant-ss view-quadrant-tt view-quadrant-ff \
+        views-early view-early-lef view-early-ss view-early-tt view-early-ff
+
+views-quadrant: view-quadrant-lef view-quadrant-ss view-quadrant-tt view-quadrant-ff
+views-early: view-early-lef view-early-ss view-early-tt view-early-ff
+
+$(eval $(call view_rules,view-quadrant,$(QUADRANT_VIEWS),$(QUADRANT)/final.odb,$(QUADRANT)/final.spef))
+$(eval $(call view_rules,view-early,$(EARLY_VIEWS),$(QUADRANT)/7_1_global_route.odb,))
 
 # ------------------------------------------------------------ top level
-TOP_RUN         := BUILD_DIR=$(REGFILE) QUADRANT_VIEWS=$(QUADRANT_VIEWS) SDC_FILE=$(REGFILE_SDC) \
+# Every stage up to the detailed route reads the early views
+TOP_RUN         := BUILD_DIR=$(REGFILE) QUADRANT_VIEWS=$(EARLY_VIEWS) SDC_FILE=$(REGFILE_SDC) \
                    VT_FLAVOURS="$(TOP_VT)" $(TOP_OPENROAD)
-TOP_VIEWS       := $(QUADRANT_LEF) $(QUADRANT_LIBS) $(QUADRANT_VIEWS)/quadrant_ss_power.txt
+TOP_VIEWS       := $(EARLY_LEF) $(EARLY_LIBS) $(EARLY_VIEWS)/quadrant_ss_power.txt
 TOP_TCL         := flow/scripts/libraries.tcl $(TOP_VIEWS)
 
 # Floorplan, grid and scan take the abstract's outline and pins alone, so
 # new timing views do not move them. The grid stage's drop estimate reads
 # the quadrant's cell power, and sign-off's drop analysis stands for it.
-TOP_SHAPE       := flow/scripts/libraries.tcl $(QUADRANT_LEF)
+TOP_SHAPE       := flow/scripts/libraries.tcl $(EARLY_LEF)
 TOP_IMAGE       := runs/regfile_5_place.png
 
 .PHONY: floorplan-regfile power-regfile scan-regfile place-regfile
 
 # A port width that differs from the quadrant's view stops the run
-floorplan-regfile: synth-regfile views-quadrant
+floorplan-regfile: synth-regfile views-early
 	$(call stage,$(REGFILE)/2_floorplan.odb,$(REGFILE)/synth.v flow/scripts/top_floorplan.tcl $(TOP_SHAPE), \
 	  $(TOP_RUN) flow/scripts/top_floorplan.tcl 2>&1 | tee $(REGFILE)/2_floorplan.log && \
 	  { ! grep "STA-0200" $(REGFILE)/2_floorplan.log || exit 1; })
@@ -108,18 +113,27 @@ grt-regfile: cts-regfile
 	  $(TOP_STAGE_TCL), \
 	  $(TOP_STAGE_RUN) flow/scripts/top_global_route.tcl 2>&1 | tee $(REGFILE)/7_1_global_route.log)
 
-# The router's last pass index, so 19 gives twenty passes, as in the
-# quadrant, whose count changed little after its sixteenth (run 16)
-TOP_ROUTE_PASSES ?= 19
+# The router's last pass index, so 7 gives eight passes. Top run 10's
+# route of twenty passes was stopped for memory in its twelfth, the first
+# pass over stubborn tiles, which takes some 46 GB with six threads. Eight
+# passes took 21 GB, which leaves room for the quadrant's route beside it.
+TOP_ROUTE_PASSES ?= 7
 
 route-regfile: grt-regfile
 	$(call stage,$(REGFILE)/7_route.odb,$(REGFILE)/7_1_global_route.odb flow/scripts/top_detail_route.tcl, \
 	  ROUTE_PASSES=$(TOP_ROUTE_PASSES) $(TOP_STAGE_RUN) flow/scripts/top_detail_route.tcl \
 	  2>&1 | tee $(REGFILE)/7_route.log)
 
-final-regfile: route-regfile $(QUADRANT_GDS)
-	$(call stage,$(REGFILE)/final.gds,$(REGFILE)/7_route.odb $(QUADRANT_GDS) flow/scripts/top_finish.tcl $(TOP_STAGE_TCL), \
-	  QUADRANT_GDS=$(QUADRANT_GDS) $(TOP_STAGE_RUN) flow/scripts/top_finish.tcl 2>&1 | tee $(REGFILE)/final.log)
+# The last stage reads the final views. The layout keeps the abstract
+# that it was made with, so an abstract that changed is reported here,
+# and sign-off's macros check fails on it.
+FINAL_RUN       := $(subst QUADRANT_VIEWS=$(EARLY_VIEWS),QUADRANT_VIEWS=$(QUADRANT_VIEWS),$(TOP_STAGE_RUN))
+
+final-regfile: route-regfile views-quadrant $(QUADRANT_GDS)
+	$(call stage,$(REGFILE)/final.gds,$(REGFILE)/7_route.odb $(QUADRANT_GDS) flow/scripts/top_finish.tcl \
+	  flow/scripts/timing.tcl $(REGFILE_SDC) flow/scripts/libraries.tcl $(QUADRANT_LEF) $(QUADRANT_LIBS), \
+	  { cmp $(EARLY_LEF) $(QUADRANT_LEF) || echo "The final abstract differs from the early one"; } && \
+	  QUADRANT_GDS=$(QUADRANT_GDS) $(FINAL_RUN) flow/scripts/top_finish.tcl 2>&1 | tee $(REGFILE)/final.log)
 
 $(QUADRANT_GDS):
 	@echo "No quadrant GDS at $@: route and stream the quadrant first"; exit 1

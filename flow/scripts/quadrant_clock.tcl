@@ -76,17 +76,25 @@ proc chain_update {} {
   estimate_parasitics -placement
 }
 
-# Stages are added or removed until the pin lies within the window
-proc tune_chain {inst aim window} {
-  global delay_master max_stages chain_stages chain_leaf chain_count
-  set clock_pin [$inst findITerm core_clk]
-  set name [$inst getName]
-  while {[arrival $clock_pin] > $aim + $window && [llength [dict get $chain_stages $name]] > 0} {
+proc mean_pins {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Stages are added or removed at the head of a chain until the mean
+# arrival at its pins lies within the window
+proc tune_chain {name aim window} {
+  global delay_master max_stages chain_stages chain_leaf chain_pins chain_count
+  set pins [dict get $chain_pins $name]
+  while {[mean_pins $pins] > $aim + $window && [llength [dict get $chain_stages $name]] > 0} {
     remove_stage [lindex [dict get $chain_stages $name] end]
     dict set chain_stages $name [lrange [dict get $chain_stages $name] 0 end-1]
     chain_update
   }
-  while {[arrival $clock_pin] < $aim - $window && [llength [dict get $chain_stages $name]] < $max_stages} {
+  while {[mean_pins $pins] < $aim - $window && [llength [dict get $chain_stages $name]] < $max_stages} {
     set head [lindex [concat [list [dict get $chain_leaf $name]] [dict get $chain_stages $name]] end]
     set stage [[insert_stage [$head findITerm A] $delay_master ${name}_clock_delay_[incr chain_count]] getInst]
     dict lappend chain_stages $name $stage
@@ -94,32 +102,47 @@ proc tune_chain {inst aim window} {
   }
 }
 
-# Repeaters from the branch's driver to the chain, every spacing um
-# along an L path that leaves the driver vertically
-proc repeat_branch {head master spacing name} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
+# Repeaters every spacing um along a path of corners, from the driver of
+# the head's input to the head
+proc repeat_path {head master spacing name corners} {
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+  set legs  {}
+  set total 0.0
+  for {set index 1} {$index < [llength $corners]} {incr index} {
+    lassign [lindex $corners [expr {$index - 1}]] x0 y0
+    lassign [lindex $corners $index] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    lappend legs [list $x0 $y0 $x1 $y1 $length]
+    set total [expr {$total + $length}]
+  }
+  set count [expr {int(ceil($total / double($dbu) / $spacing)) - 1}]
   set load  [$head findITerm A]
-  set driver [[$load getNet] getFirstOutput]
+  for {set index $count} {$index > 0} {incr index -1} {
+    set along [expr {$total * $index / double($count + 1)}]
+    foreach leg $legs {
+      lassign $leg x0 y0 x1 y1 length
+      if {$along <= $length} {
+        set fraction [expr {$length > 0 ? $along / $length : 0.0}]
+        set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+        set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+        break
+      }
+      set along [expr {$along - $length}]
+    }
+    set load [insert_stage $load $master ${name}_clock_repeater_$index]
+    [$load getInst] setLocation [expr {int($x)}] [expr {int($y)}]
+  }
+  return [expr {max($count, 0)}]
+}
+
+# Repeaters from the branch's driver to the chain along an L path that
+# leaves the driver vertically
+proc repeat_branch {head master spacing name} {
+  set driver [[[$head findITerm A] getNet] getFirstOutput]
   if {$driver eq "NULL"} {
     return 0
   }
   lassign [[$driver getInst] getLocation] x0 y0
   lassign [$head getLocation] x1 y1
-  set rise  [expr {abs($y1 - $y0)}]
-  set total [expr {$rise + abs($x1 - $x0)}]
-  set count [expr {int(ceil($total / double($dbu) / $spacing)) - 1}]
-  for {set index $count} {$index > 0} {incr index -1} {
-    set along [expr {$total * $index / double($count + 1)}]
-    if {$along <= $rise} {
-      set x $x0
-      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $along}]
-    } else {
-      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}]
-      set y $y1
-    }
-    set load [insert_stage $load $master ${name}_clock_repeater_$index]
-    [$load getInst] setLocation [expr {int($x)}] [expr {int($y)}]
-  }
-  return $count
+  return [repeat_path $head $master $spacing $name [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y1]]]
 }

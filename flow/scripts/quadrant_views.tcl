@@ -65,11 +65,17 @@ if {$view eq "lef"} {
   set lines [split [read $input] "\n"]
   close $input
 
-  # Only the obstruction's M6 layer is replaced. Pins on M6 stay.
+  # Only the obstruction's M6 layer is replaced. Pins on M6 stay. The
+  # obstructions on implant and well layers are left out: the top places
+  # no cell over a quadrant, and they change with the Vt mix alone, so
+  # the ECO's RVT cells made the final abstract differ from the one that
+  # top run 10 was laid out with.
+  set tech [ord::get_db_tech]
   set output [open $views_dir/quadrant.lef w]
-  set in_obs 0
-  set skip   0
-  set m6_obs 0
+  set in_obs  0
+  set skip    0
+  set m6_obs  0
+  set dropped {}
   foreach line $lines {
     set words [string trim $line]
     if {[regexp {^OBS\y} $words]} {
@@ -86,7 +92,17 @@ if {$view eq "lef"} {
         incr m6_obs
         continue
       }
-      set skip 0
+      set tech_layer [$tech findLayer $layer]
+      if {$tech_layer eq "NULL"} {
+        error "abstract obstruction on $layer, which the technology does not define"
+      }
+      set skip [expr {[$tech_layer getType] ni {ROUTING CUT}}]
+      if {$skip} {
+        lappend dropped $layer
+      } else {
+        puts $output $line
+      }
+      continue
     }
     if {!$skip} {
       puts $output $line
@@ -97,6 +113,7 @@ if {$view eq "lef"} {
     error "abstract has $m6_obs M6 obstructions, one expected"
   }
   puts [format "M6 obstruction: %d rectangles, reserved tracks free" [llength $bands]]
+  puts "Obstructions left out: [join [lsort $dropped] {, }]"
   exit
 }
 

@@ -208,21 +208,165 @@ puts [format "Quadrant internal latency at slow: %.1f to %.1f ps, aim %.1f ps at
   $internal_min $internal_max [expr {$register_latency - $internal}]]
 set chain_stages {}
 set chain_leaf   {}
+set chain_pins   {}
+set chain_aim    {}
 set chain_count  0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "quadrant"} {
     continue
   }
+  set name      [$inst getName]
   set clock_pin [$inst findITerm core_clk]
   set before    [arrival $clock_pin]
-  set leaf [[insert_stage $clock_pin $pin_master [$inst getName]_clock_leaf] getInst]
-  set repeaters [repeat_branch $leaf $pin_master $branch_spacing [$inst getName]]
-  dict set chain_leaf   [$inst getName] $leaf
-  dict set chain_stages [$inst getName] {}
+  set leaf [[insert_stage $clock_pin $pin_master ${name}_clock_leaf] getInst]
+  set repeaters [repeat_branch $leaf $pin_master $branch_spacing $name]
+  dict set chain_leaf   $name $leaf
+  dict set chain_stages $name {}
+  dict set chain_pins   $name [list $clock_pin]
+  dict set chain_aim    $name [expr {-$internal}]
   chain_update
-  tune_chain $inst [expr {$register_latency - $internal}] $half_stage
-  puts [format "%s clock pin %.1f ps, %d repeaters, %d delay stages, now %.1f ps" [$inst getName] $before \
-    $repeaters [llength [dict get $chain_stages [$inst getName]]] [arrival $clock_pin]]
+  tune_chain $name [expr {$register_latency - $internal}] $half_stage
+  puts [format "%s clock pin %.1f ps, %d repeaters, %d delay stages, now %.1f ps" $name $before \
+    $repeaters [llength [dict get $chain_stages $name]] [arrival $clock_pin]]
+}
+
+# ------------------------------------------------------------ channel registers
+# The placer puts some registers in the channels between quadrants, and
+# the tree feeds them from the spine, across a quadrant, where the top
+# has one M6 track in three. In run 10 the global router took that net
+# some 230 um round, and these registers' clock came 250 ps late at the
+# fast corner, with 140 ps of hold missed. Each channel gets a branch of
+# its own from the clock port: repeaters along the north strip and down
+# the channel to a hub, a leaf buffer for each group of its registers,
+# and delay stages at the hub, tuned to the register mean like the
+# quadrant pins.
+set group_size  24
+set hub_master  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+set quadrant_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "quadrant"} {
+    set box [$inst getBBox]
+    lappend quadrant_boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+}
+set quadrant_boxes [lsort -integer -index 0 $quadrant_boxes]
+set dbu         [$block getDbUnitsPerMicron]
+set core        [$block getCoreArea]
+set quadrant_top [lindex $quadrant_boxes 0 3]
+set strip_y     [expr {($quadrant_top + [$core yMax]) / 2}]
+set channels    {}
+for {set index 1} {$index < [llength $quadrant_boxes]} {incr index} {
+  set west [lindex $quadrant_boxes [expr {$index - 1}] 1]
+  set east [lindex $quadrant_boxes $index 0]
+  if {$east - $west <= 20 * $dbu} {
+    lappend channels [list $west $east]
+  }
+}
+
+# Registers fed from the port through buffers alone, so that none
+# behind a clock gate moves
+proc on_register_tree {net root} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {$net eq $root} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set channel_sinks {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst  [$iterm getInst]
+  if {[$inst isBlock] || [$iterm getNet] eq "NULL" || ![on_register_tree [$iterm getNet] $root_net]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach channel $channels {
+    lassign $channel west east
+    if {$x > $west && $x < $east} {
+      dict lappend channel_sinks $channel [list [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+}
+
+# Tree buffers left without a load are taken out, upward
+proc prune_tree {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![is_buffer $driver]} {
+      return
+    }
+    set input  [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+set bterm_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_x    [expr {([$bterm_box xMin] + [$bterm_box xMax]) / 2}]
+set channel_index 0
+foreach channel [dict keys $channel_sinks] {
+  lassign $channel west east
+  set name   channel[incr channel_index]
+  set sinks  [lsort -integer -index 0 [dict get $channel_sinks $channel]]
+  set x      [expr {($west + $east) / 2}]
+  set hub_y  [expr {round([::tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / double([llength $sinks]))}]
+
+  set hub_net [odb::dbNet_create $block ${name}_clock_hub]
+  $hub_net setSigType CLOCK
+  set hub [odb::dbInst_create $block $hub_master ${name}_clock_hub]
+  $hub setLocation $x $hub_y
+  $hub setPlacementStatus PLACED
+  [$hub findITerm A] connect $root_net
+  [$hub findITerm Y] connect $hub_net
+
+  set pins {}
+  set old_nets {}
+  set groups [expr {int(ceil([llength $sinks] / double($group_size)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * [llength $sinks] / $groups}] \
+      [expr {($group + 1) * [llength $sinks] / $groups - 1}]]
+    set y [expr {round([::tcl::mathop::+ {*}[lmap sink $members {lindex $sink 0}]] / double([llength $members]))}]
+    set leaf_net [odb::dbNet_create $block ${name}_clock_leaf_$group]
+    $leaf_net setSigType CLOCK
+    set leaf [odb::dbInst_create $block $pin_master ${name}_clock_leaf_$group]
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    [$leaf findITerm A] connect $hub_net
+    [$leaf findITerm Y] connect $leaf_net
+    foreach sink $members {
+      set iterm [lindex $sink 1]
+      lappend old_nets [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $leaf_net
+      lappend pins $iterm
+    }
+  }
+  foreach net [lsort -unique $old_nets] {
+    prune_tree $net
+  }
+
+  set repeaters [repeat_path $hub $pin_master $branch_spacing $name \
+    [list [list $port_x [$core yMax]] [list $port_x $strip_y] [list $x $strip_y] [list $x $hub_y]]]
+  dict set chain_leaf   $name $hub
+  dict set chain_stages $name {}
+  dict set chain_pins   $name $pins
+  dict set chain_aim    $name 0.0
+  chain_update
+  set before [mean_pins $pins]
+  tune_chain $name $register_latency $half_stage
+  puts [format "%s: %d registers in %d groups at x %.1f um, %d repeaters, %d delay stages, mean %.1f ps from %.1f ps" \
+    $name [llength $sinks] $groups [expr {$x / double($dbu)}] $repeaters \
+    [llength [dict get $chain_stages $name]] [mean_pins $pins] $before]
 }
 
 # The gate's sinks are timed through its clock pin, because the AXI
@@ -330,14 +474,11 @@ estimate_parasitics -placement
 # repaired after that, because the retuning in run 8 moved the pins by
 # up to 55 ps after hold repair and left -33 ps.
 set register_latency [register_mean]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "quadrant"} {
-    set clock_pin [$inst findITerm core_clk]
-    set before [arrival $clock_pin]
-    tune_chain $inst [expr {$register_latency - $internal}] $half_stage
-    puts [format "%s clock pin retuned from %.1f to %.1f ps, %d delay stages, register mean %.1f ps" \
-      [$inst getName] $before [arrival $clock_pin] [llength [dict get $chain_stages [$inst getName]]] $register_latency]
-  }
+foreach name [dict keys $chain_pins] {
+  set before [mean_pins [dict get $chain_pins $name]]
+  tune_chain $name [expr {$register_latency + [dict get $chain_aim $name]}] $half_stage
+  puts [format "%s clock retuned from %.1f to %.1f ps, %d delay stages, register mean %.1f ps" \
+    $name $before [mean_pins [dict get $chain_pins $name]] [llength [dict get $chain_stages $name]] $register_latency]
 }
 
 # With both corners in one session, OpenSTA takes the AXI clock's latency

@@ -173,7 +173,7 @@ foreach column $columns {
 use_master $quadrant_insts $global_master
 set overflow [catch {
   global_route \
-    -congestion_iterations 50 \
+    -congestion_iterations 100 \
     -congestion_report_file $reports/7_route_congestion.rpt \
     -verbose
 } message]
