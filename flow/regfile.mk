@@ -10,13 +10,13 @@ TOP_VT          ?= LVT RVT SLVT
 TOP_OPENROAD    := $(if $(TOP_CPUS),taskset -c $(TOP_CPUS)) openroad -exit -no_init -threads $(TOP_THREADS)
 
 # ------------------------------------------------------------ quadrant views
-# The final views come from the final quadrant, timed with its SPEF. The
-# top is placed and routed on early views of the quadrant's globally
-# routed database, with its tree and wires estimated from the placement,
-# so that it proceeds beside the quadrant's detailed route. The top's
-# last stage and sign-off read the final views. The abstract obstructs
-# every occupied routing layer whole and leaves the implant layers out,
-# so the early and final abstracts differ only if a pin moved.
+# The final views come from the final quadrant, timed with its SPEF.
+# Early views come from the quadrant's globally routed database, with its
+# tree and wires estimated, so that a top can be tried beside the
+# quadrant's detailed route; the top's last stage and sign-off always
+# read the final views. The abstract obstructs every occupied routing
+# layer whole and leaves the implant layers out, so the early and final
+# abstracts differ only if a pin moved.
 #   $(1) target prefix   $(2) views folder   $(3) source database   $(4) SPEF or nothing
 define view_rules
 $(1)-lef $(1)-ss $(1)-tt $(1)-ff: $(if $(4),gds-quadrant,grt-quadrant)
@@ -52,22 +52,30 @@ $(eval $(call view_rules,view-quadrant,$(QUADRANT_VIEWS),$(QUADRANT)/final.odb,$
 $(eval $(call view_rules,view-early,$(EARLY_VIEWS),$(QUADRANT)/7_1_global_route.odb,))
 
 # ------------------------------------------------------------ top level
-# Every stage up to the detailed route reads the early views
-TOP_RUN         := BUILD_DIR=$(REGFILE) QUADRANT_VIEWS=$(EARLY_VIEWS) SDC_FILE=$(REGFILE_SDC) \
+# Every stage up to the detailed route reads the final views, or the
+# early ones with TOP_PLACE_VIEWS=early. Top run 12 took the early views
+# and found the quadrant's internal latency 88 to 109 ps short of the
+# final views', with 2,806 hold buffers at its tree and a global route
+# of 968,000 um (runs/regfile_run_12.rst).
+TOP_PLACE_VIEWS ?= final
+PLACE_VIEWS     := $(if $(filter early,$(TOP_PLACE_VIEWS)),$(EARLY_VIEWS),$(QUADRANT_VIEWS))
+PLACE_VIEWS_MAKE := $(if $(filter early,$(TOP_PLACE_VIEWS)),views-early,views-quadrant)
+TOP_RUN         := BUILD_DIR=$(REGFILE) QUADRANT_VIEWS=$(PLACE_VIEWS) SDC_FILE=$(REGFILE_SDC) \
                    VT_FLAVOURS="$(TOP_VT)" $(TOP_OPENROAD)
-TOP_VIEWS       := $(EARLY_LEF) $(EARLY_LIBS) $(EARLY_VIEWS)/quadrant_ss_power.txt
+TOP_VIEWS       := $(PLACE_VIEWS)/quadrant.lef $(foreach corner,ss tt ff,$(PLACE_VIEWS)/quadrant_$(corner).lib) \
+                   $(PLACE_VIEWS)/quadrant_ss_power.txt
 TOP_TCL         := flow/scripts/libraries.tcl $(TOP_VIEWS)
 
 # Floorplan, grid and scan take the abstract's outline and pins alone, so
 # new timing views do not move them. The grid stage's drop estimate reads
 # the quadrant's cell power, and sign-off's drop analysis stands for it.
-TOP_SHAPE       := flow/scripts/libraries.tcl $(EARLY_LEF)
+TOP_SHAPE       := flow/scripts/libraries.tcl $(PLACE_VIEWS)/quadrant.lef
 TOP_IMAGE       := runs/regfile_5_place.png
 
 .PHONY: floorplan-regfile power-regfile scan-regfile place-regfile
 
 # A port width that differs from the quadrant's view stops the run
-floorplan-regfile: synth-regfile views-early
+floorplan-regfile: synth-regfile $(PLACE_VIEWS_MAKE)
 	$(call stage,$(REGFILE)/2_floorplan.odb,$(REGFILE)/synth.v flow/scripts/top_floorplan.tcl $(TOP_SHAPE), \
 	  $(TOP_RUN) flow/scripts/top_floorplan.tcl 2>&1 | tee $(REGFILE)/2_floorplan.log && \
 	  { ! grep "STA-0200" $(REGFILE)/2_floorplan.log || exit 1; })
@@ -94,8 +102,7 @@ place-regfile: scan-regfile
 QUADRANT_GDS    := $(QUADRANT)/final.gds
 TOP_STAGE_TCL   := flow/scripts/timing.tcl $(REGFILE_SDC) $(TOP_TCL)
 
-# These three run with six threads, which also fixes the detailed
-# router's result, since it depends on the thread count.
+# The tree, global route and finish run with six threads
 STAGE_THREADS   := 6
 TOP_STAGE_RUN   := $(subst -threads $(TOP_THREADS),-threads $(STAGE_THREADS),$(TOP_RUN))
 
@@ -116,23 +123,31 @@ grt-regfile: cts-regfile
 # The router's last pass index, so 7 gives eight passes. Top run 10's
 # route of twenty passes was stopped for memory in its twelfth, the first
 # pass over stubborn tiles, which takes some 46 GB with six threads. Eight
-# passes took 21 GB, which leaves room for the quadrant's route beside it.
+# passes took 21 GB with six threads.
 TOP_ROUTE_PASSES ?= 7
+
+# The detailed route takes twelve threads, about half the time of six.
+# Make runs the levels one after the other, so it never shares the
+# machine with the quadrant's route (20 GB); with -j it may, and twelve
+# threads beside it can run out of memory.
+TOP_ROUTE_THREADS := 12
+TOP_ROUTE_RUN     := $(subst -threads $(TOP_THREADS),-threads $(TOP_ROUTE_THREADS),$(TOP_RUN))
 
 route-regfile: grt-regfile
 	$(call stage,$(REGFILE)/7_route.odb,$(REGFILE)/7_1_global_route.odb flow/scripts/top_detail_route.tcl, \
-	  ROUTE_PASSES=$(TOP_ROUTE_PASSES) $(TOP_STAGE_RUN) flow/scripts/top_detail_route.tcl \
+	  ROUTE_PASSES=$(TOP_ROUTE_PASSES) ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_ROUTE_RUN) \
+	    flow/scripts/top_detail_route.tcl \
 	  2>&1 | tee $(REGFILE)/7_route.log)
 
 # The last stage reads the final views. The layout keeps the abstract
 # that it was made with, so an abstract that changed is reported here,
 # and sign-off's macros check fails on it.
-FINAL_RUN       := $(subst QUADRANT_VIEWS=$(EARLY_VIEWS),QUADRANT_VIEWS=$(QUADRANT_VIEWS),$(TOP_STAGE_RUN))
+FINAL_RUN       := $(subst QUADRANT_VIEWS=$(PLACE_VIEWS),QUADRANT_VIEWS=$(QUADRANT_VIEWS),$(TOP_STAGE_RUN))
 
 final-regfile: route-regfile views-quadrant $(QUADRANT_GDS)
 	$(call stage,$(REGFILE)/final.gds,$(REGFILE)/7_route.odb $(QUADRANT_GDS) flow/scripts/top_finish.tcl \
 	  flow/scripts/timing.tcl $(REGFILE_SDC) flow/scripts/libraries.tcl $(QUADRANT_LEF) $(QUADRANT_LIBS), \
-	  { cmp $(EARLY_LEF) $(QUADRANT_LEF) || echo "The final abstract differs from the early one"; } && \
+	  { cmp $(PLACE_VIEWS)/quadrant.lef $(QUADRANT_LEF) || echo "The final abstract differs from the one placed on"; } && \
 	  QUADRANT_GDS=$(QUADRANT_GDS) $(FINAL_RUN) flow/scripts/top_finish.tcl 2>&1 | tee $(REGFILE)/final.log)
 
 $(QUADRANT_GDS):

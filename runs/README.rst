@@ -76,6 +76,8 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Hold        Overflow   D
        rerouted, finished
 17     ECO by Vt swaps,        -89.5      -6.1         +0.7        233 (d)    331     57%
        finished
+18     ECO by Vt swaps,        -89.5      -6.1         +0.7        233 (d)    331     57%
+       finished (h)
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
 (a) Ten rounds, with 5% of M3 and M5 held back. (b) On the global
@@ -94,6 +96,9 @@ design (DRT-1231) and was stopped at 7,006 violations. The second,
 with the neighbours' nets rerouted as well, had not ended when the
 table was written. (g) On the global router's wires after design,
 setup and hold repair and the incremental route.
+
+(h) Run 17 built again by make from an empty build folder, with the
+same figures at every stage.
 
 Runs 1 and 2 report global placement. Run 6 tried exclusive fences and
 was not carried on. Runs 11 to 15 try other floorplans on run 10's
@@ -117,14 +122,16 @@ Record                         Subject
                                ECO's reroute
 ``quadrant_run_17.rst``        Run 17: repair on the global route, the routed
                                timing, the ECO's fallback
+``quadrant_run_18.rst``        Run 18: run 17 built again by make, early and
+                               final views compared
 ``bench_mutants.rst``          Mutants that the bench cannot see
 ``check_floorplan.rst``        The floorplan check on a damaged database
 =============================  ===============================================
 
-``quadrant_place.png`` shows the placed quadrant of run 10: macros in
-green, flip-flops in blue, other cells in grey and the M6 supply straps
-in red. ``quadrant_route.png`` shows its routed GDS, drawn layers M2 to
-M6 alone.
+``quadrant_place.png`` shows the placed quadrant of run 18, which
+places as run 17: macros in green, flip-flops in blue, other cells in
+grey and the M6 supply straps in red. ``quadrant_route.png`` shows run
+18's routed GDS, drawn layers M2 to M6 alone.
 
 2. Top
 ======
@@ -182,6 +189,13 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Drop        Overflow   D
 11     clock tree              -75.7       -1.716       not run     -          -       not read
 11     global route, stopped   -2,048.9    -1,387.0     not run     0          -       not read
        (d)
+12     detailed placement (i)  -48.0       -0.062       not run     not run    -       not read
+12     clock tree              -133.3      -1.852       not run     -          -       not read
+12     global route, stopped   -1,469.7    -1,109.1     not run     0          -       not read
+       (d)
+12b    detailed placement (j)  -46.8       -0.820       not run     not run    -       not read
+12b    clock tree              -132.6      -5.747       not run     -          -       not read
+12b    global route (d)        -387.4      -83.4        not run     0          -       not read
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
 (a) On the router's wires, with both corners loaded, for run 4 before
@@ -204,7 +218,10 @@ writeback select that was not adopted. (f) Views of quadrant run 17's
 routed database and its SPEF, before the quadrant's ECO. Run 11 has
 the top's registers moved into the spine after global placement.
 (g) With quadrant run 17's final views and GDS, on a layout made with
-the abstract of its routed block before the ECO.
+the abstract of its routed block before the ECO. (i) Early views of quadrant
+run 18's globally routed database, with a clock branch for each
+channel; the second global route stopped in legalization (DPL-0036).
+(j) Quadrant run 18's final views, with the channel branches.
 
 Run 4 takes its quadrant views from the routed quadrant, timed with its 
 tree. Its hold after the tree was -92.0 ps at FF. The records are listed
@@ -229,7 +246,9 @@ Record                         Subject
 ``regfile_run_10.rst``         Run 10: views of quadrant run 17's routed block
 ``regfile_run_11.rst``         Run 11: the channel registers' clock, registers
                                moved into the spine
+``regfile_run_12.rst``         Runs 12 and 12b: early views, a clock branch
+                               for each channel, the final views again
 =============================  ===============================================
 
-``regfile_5_place.png`` shows the placed top of run 5: quadrants in
+``regfile_5_place.png`` shows the placed top of run 12b: quadrants in
 pink, uniform macros in green and the top's cells in grey.

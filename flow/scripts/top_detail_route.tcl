@@ -10,10 +10,9 @@ file mkdir $reports
 read_db $build_dir/7_1_global_route.odb
 
 # ------------------------------------------------------------ detailed route
-# The router's result depends on its thread count, which is pinned so
-# that a rerun gives the same wires.
-set route_threads 6
-set_thread_count $route_threads
+# The router's result depends on its thread count, which the make file
+# pins (ROUTE_THREADS), so that a rerun gives the same wires.
+set_thread_count $::env(ROUTE_THREADS)
 
 # The passes can be capped (ROUTE_PASSES) when a layout is wanted before
 # the router converges. What it leaves shows in the report.

@@ -56,6 +56,11 @@ checks, hold among them, fails the port skew (53.9 ps against
 and electrical (291 slew misses at SS) open. The scan shift simulation
 passes on its final netlist.
 
+Quadrant run 18 (`runs/quadrant_run_18.rst`) built the same quadrant
+again with `make gds-quadrant` from an empty build folder in 3 h
+15 min, with every figure equal to run 17's, and its `signoff run`
+read SIGNOFF OPEN, every miss on a pending row.
+
 Top run 10 (`runs/regfile_run_10.rst`) is the first top built on
 quadrant run 17 and carried to GDS, with a full `signoff run` recorded
 in `runs/signoff.csv`. It was placed and routed with the abstract of
@@ -69,7 +74,21 @@ at FF, 6 shorts and a port skew of 113.3 ps. The flat bench passes on
 both final netlists with an operand latency of 5 cycles. The worst hold misses and slews lie on registers in
 the channels, whose clock crosses a quadrant where the top has one M6
 track in three and detours there. Moving those registers into the spine
-(run 11) grew the global route by 284,000 um and was not adopted. Flat
+(run 11) grew the global route by 284,000 um and was not adopted. The
+tree stage now gives each channel a clock branch of its own along the
+north strip (top run 12), and the abstract leaves out the implant
+layers, whose change made run 10's `macros` check fail.
+
+Top run 12 (`runs/regfile_run_12.rst`) was placed on early views of
+quadrant run 18's globally routed database, to run beside the
+quadrant's detailed route. Those views put the quadrant's internal
+clock latency 88 to 109 ps short of the final views; the tree then took
+2,806 hold buffers, the global route grew to 967,972 um and the stage
+stopped in legalization. Run 12b, on the final views again, routed
+globally at 730,640 um with -387.4 ps of setup before repair (run 10:
+-795.1 ps); its channel branches ran out of delay stages, and it had
+not been routed in detail when this status was written. The top's
+sign-off therefore still stands at run 10's. Flat
 timing across both levels on the final netlists of top run 10 and
 quadrant run 17 reads -238.3 ps of setup at SS and -104.9 ps of hold at
 FF in both modes, and the shift mode's setup is met. The scan shift
@@ -152,7 +171,8 @@ checks the floorplan and scan rules. Other targets:
 | `make cts-quadrant`, `make route-quadrant` | Quadrant clock tree, then global and detailed routing |
 | `make eco-quadrant`, `make finish-quadrant`, `make gds-quadrant` | Timing ECO on the routed database, filler, final database, netlist, SPEF and GDS |
 | `make views-quadrant` | The quadrant's abstract and its SS, TT and FF timing views, one corner a session |
-| `make place-regfile`, `make cts-regfile`, `make route-regfile`, `make final-regfile` | The top through the same stages, with the quadrant's views and GDS |
+| `make views-early` | Early views of the quadrant's globally routed database, for a top placed with `TOP_PLACE_VIEWS=early` |
+| `make place-regfile`, `make cts-regfile`, `make route-regfile`, `make final-regfile` | The top through the same stages, with the quadrant's final views and GDS |
 | `make check-floorplan` | Floorplan and scan rules on the placed quadrant |
 | `make checks` | Scan shift simulation, four-state reset simulation, Vt mix and the top's floorplan figures |
 | `make flat-timing`, `make flat-bench` | Timing across both levels with each quadrant's SPEF at its instance path, and the bench on the flat netlist |
