@@ -110,6 +110,7 @@ Global route, wire length     721,194 um       967,972 um       730,640 um
 Global route, setup           -795.1 ps        -1,469.7 ps      -387.4 ps
 Global route, hold            -288.3 ps        -362.7 ps        -269.5 ps
 Setup repair, first pass      not read         stopped          -235.7 ps
+Setup repair, with SLVT       -129.1 ps        stopped          -226.7 ps
 ============================  ===============  ===============  ===============
 
 With the final views the global route is back at run 10's length, and
@@ -119,8 +120,8 @@ register mean rose with the final views to 772.2 ps, and both channel
 branches then ran out of delay stages at 24: their registers' mean stands
 at 699.7 ps and 739.5 ps, 48 to 88 ps ahead of the other registers.
 The 4,135 hold buffers at the tree are the most of any top run. Run 12b
-was still in its global route stage's repair rounds when this record was
-written.
+was still repairing hold in its global route stage, 35 minutes in,
+when this record was written.
 
 6. Open
 =======
