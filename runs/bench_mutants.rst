@@ -94,8 +94,52 @@ Two mutants of the 30 drawn over all modules survived:
   every cycle, with its read clock and its read enable both on. The
   crossbar takes a macro's data only in the cycle after a granted read,
   so no port value changes, and the clock-gating rule above does not see
-  it either, since enable and clock agree. A test would need the number
-  of reads that each macro should make, which neither the bench nor the
-  reference model computes. The mutant stays a survivor, and is listed
-  here as a weakness: the bench does not check that a macro reads only
-  when a request or a debug read wants it.
+  it either, since enable and clock agree. With no eligible request the
+  read row is the OR of no rows, which is row 0. That row holds register r2
+  of warp 0 for lanes 22 and 23.
+
+The macro model now also reports an error for a read of the row that the
+macro writes at the same edge. The plan gives such a read undefined data
+(section 4.1), and the bank arbitration (section 5.5), the uniform reads
+(section 5.3) and the interface's table of meeting requests refuse it for
+operation, debug and uniform reads alike. The refusal works per lane
+pair, so a split that reads a row while another split writes other lanes
+of the same lane pair is refused as well. The collision run makes such
+reads at the write edge (a write of lane 0 and a read of lane 1, for
+example) and passes. The mutant's idle reads of row 0 meet every write of
+that row. Scan shift turns the check off with ``+shift_clocks``, as it
+does the clock-gating rule.
+
+The runs are given in the following table. The hand-built benches use
+the sign-off's Verilator command on a copy of the RTL. The sign-off runs
+are ``signoff run signoff/NAME.toml`` with ``--only design,bench`` or
+``--only mutants``, and the four-state check is ``make check-reset-x``.
+
+======================================  ==============  ==============================================
+Run                                     Start           Result
+======================================  ==============  ==============================================
+Mutant 20, by hand                      Zeros, ones     7 of 11 runs stop with the error (dependent,
+                                                        conflicts, loads, uniform, debug, both random)
+Each quadrant macro held open, by hand  Ones            All 64 caught, each by 5 to 9 of 11 runs
+Unchanged RTL, by hand                  Zeros, ones,    All 11 runs pass
+                                        random 2 to 4
+Unchanged RTL, core_reset, by hand      Random 1 to     No collision reported
+                                        300
+Top bench, sign-off                     Zeros           14 of 14 items pass
+Quadrant bench, sign-off                Zeros           14 of 14 items pass
+Four-state reset check                  Unknown         RESET X PASS, no error from the model
+Top mutants, sign-off                   Ones            30 of 30 and 20 of 20, mutant 20 caught in the
+                                                        debug run
+Quadrant mutants, sign-off              Ones            28 of 30 and 19 of 20, the three survivors of
+                                                        section 1
+======================================  ==============  ==============================================
+
+The check sees a needless read only where it meets a write of the same
+row, so it depends on the bench writing row 0 of each macro while the
+macro is idle. The first four edges come before the reset reaches the
+quadrants and run from the start state, where a read and a write of the
+same row are not excluded (an all-ones start leaves the oldest-collector
+register at 3, for example). In the 300 random starts, 176 reads met a
+write of another row in those edges and none the same row. Gate
+simulation of the netlists and the scan shift check were not run with
+the new model, because this tree holds no netlist.

@@ -52,6 +52,15 @@ module fakeregfile_128x64 (
     end
   end
 
+  // ------------------------------------------------------------ read collision
+  // Report a read of the row written at the same edge. The design refuses
+  // every such read, and the macro's data would be undefined.
+  always_ff @(posedge rclk) begin
+    if (!shift_clocks && ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in) begin
+      $error("%m: read of row %0d at the edge that writes it", raddr_in);
+    end
+  end
+
   // ------------------------------------------------------------ write
   always_ff @(posedge wclk) begin
     if (wen_in) begin

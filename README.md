@@ -158,7 +158,7 @@ names the run that produced it.
 | Top cells | about 16,000 | 27,196 synthesized | `make synth-regfile` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants, quadrant draw | 85% and 70% | 28 of 30, 19 of 20 | `signoff run`, runs 10 and 17 |
-| Mutants, top draw | 85% and 70% | 29 of 30, 20 of 20 (top run 14's RTL; 28 of 30 on run 12b's) | `signoff run signoff/regfile.toml --only mutants` |
+| Mutants, top draw | 85% and 70% | 30 of 30, 20 of 20 (top run 14's RTL with the macro model's read collision rule; 28 of 30 on run 12b's) | `signoff run signoff/regfile.toml --only mutants` |
 
 Random seeds 1 to 300 of the bench's random run pass. The macro power of
 3.5 mW each and every figure that rests on the macros' typical-only
