@@ -54,9 +54,11 @@ module fakeregfile_128x64 (
 
   // ------------------------------------------------------------ read collision
   // Report a read of the row written at the same edge. The design refuses
-  // every such read, and the macro's data would be undefined.
+  // every such read, and the macro's data would be undefined. An edge at
+  // time zero comes from the simulator's start state in a gate-level run,
+  // before any reset, so it is not judged.
   always_ff @(posedge rclk) begin
-    if (!shift_clocks && ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in) begin
+    if (!shift_clocks && $time > 0 && ren_in === 1'b1 && wen_in === 1'b1 && raddr_in === waddr_in) begin
       $error("%m: read of row %0d at the edge that writes it", raddr_in);
     end
   end
