@@ -84,6 +84,10 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Hold        Overflow   D
        pass, stopped
 19     detailed route, 20      -167.6 (j)  -68.5 (j)    -17.3 (j)   0 (i)      12      57%
        passes, finished
+19     ECO by Vt swaps,        -128.1      -28.3        -8.7        0 (i)      12      57%
+       finished by make (k)
+19     reroute of the 97       not read    not read     not read    0 (i)      69      not read
+       nets near the markers
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
 (a) Ten rounds, with 5% of M3 and M5 held back. (b) On the global
@@ -109,7 +113,9 @@ same figures at every stage.
 (i) Thirty rounds, with 15% of M3, 5% of M5 and 10% of M6 held back,
 and the M3 fills of the supply stacks cut to track width. (j) On the
 finish stage's extraction of the route, without the ECO; the route ran
-at eleven threads outside ``make``.
+at eleven threads outside ``make``. (k) Sign-off figures; ``make``
+took the route of the row above as its route stage, since its input and
+command were the same.
 
 Runs 1 and 2 report global placement. Run 6 tried exclusive fences and
 was not carried on. Runs 11 to 15 try other floorplans on run 10's

@@ -3,18 +3,18 @@ quadrant,bench_cycles,2792
 quadrant,bench_dispatch_rate_pct,100
 quadrant,bench_merged_dispatch_rate_pct,75.19
 quadrant,bench_operand_latency_cycles,5
-quadrant,cell_area_um2,5630.31
+quadrant,cell_area_um2,5617.76
 quadrant,core_area_um2,17995.2
 quadrant,die_area_um2,18632.5
 quadrant,excepted_endpoints,0
 quadrant,exceptions,2
-quadrant,hold_slack_ns,0.002194
+quadrant,hold_slack_ns,-0.008715
 quadrant,period_ns,0.943
-quadrant,power_mw,108.957
-quadrant,setup_slack_ns,-0.08947
+quadrant,power_mw,108.881
+quadrant,setup_slack_ns,-0.128081
 quadrant,synth_cells,35413
 quadrant,timed_endpoints,27440
-quadrant,wire_length_um,614532
+quadrant,wire_length_um,615178
 regfile,bench_cycles,2792
 regfile,bench_dispatch_rate_pct,100
 regfile,bench_merged_dispatch_rate_pct,75.19
