@@ -151,7 +151,7 @@ Record                         Subject
 ``quadrant_place.png`` shows the placed quadrant of run 18, which
 places as run 17: macros in green, flip-flops in blue, other cells in
 grey and the M6 supply straps in red. ``quadrant_route.png`` shows run
-18's routed GDS, drawn layers M2 to M6 alone.
+19's routed GDS, drawn layers M2 to M6 alone.
 
 2. Top
 ======
@@ -230,6 +230,14 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Drop        Overflow   D
 14     clock tree              -113.1      -1.744       not run     -          -       not read
 14     global route, stopped   not read    not read     not run     not read   -       not read
        in round 49
+15b    detailed placement (n)  +8.9        0            1.19%       not run    -       not read
+15b    clock tree              -74.0       -2.81        not run     -          -       not read
+15b    global route, ten       not read    not read     not run     372        -       not read
+       rounds
+15     detailed placement (o)  +3.2        0            1.19%       not run    -       not read
+15     clock tree              -102.4      -4.50        not run     -          -       not read
+15     global route, stopped   not read    not read     not run     not read   -       not read
+       in round 49
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
 (a) On the router's wires, with both corners loaded, for run 4 before
@@ -261,7 +269,9 @@ abstract it was placed with. (l) Run 12b's placement with the quadrant
 branches repeated every 20 um and up to 40 delay stages, stages run by
 hand at other thread counts. (m) The uniform writeback select one-hot,
 and its 43 registers held between the uniform macro columns through
-global placement, on quadrant run 18's final views.
+global placement, on quadrant run 18's final views. (n) Run 14 without
+the held registers, on quadrant run 18's final views. (o) Run 15b built
+by make from synthesis on quadrant run 19's final views.
 
 Run 4 takes its quadrant views from the routed quadrant, timed with its 
 tree. Its hold after the tree was -92.0 ps at FF. The records are listed
@@ -291,7 +301,9 @@ Record                         Subject
 ``regfile_run_13.rst``         Run 13: clock branches repeated every 20 um
 ``regfile_run_14.rst``         Run 14: the uniform writeback select one-hot,
                                its registers between the macro columns
+``regfile_run_15.rst``         Runs 15a, 15b and 15: the held registers
+                               taken out, nets across quadrant 2
 =============================  ===============================================
 
-``regfile_5_place.png`` shows the placed top of run 14: quadrants in
+``regfile_5_place.png`` shows the placed top of run 15: quadrants in
 pink, uniform macros in green and the top's cells in grey.

@@ -17,11 +17,11 @@ crossbar). It holds 68 `fakeregfile_128x64` macros in all.
 
 ![Routed quadrant](runs/quadrant_route.png)
 
-The picture shows the routed quadrant of run 10 (`runs/README.rst`),
+The picture shows the routed quadrant of run 19 (`runs/README.rst`),
 drawn layers M2 to M6: the four macro columns in black and the wiring in
 grey and green. Its placement is in `runs/quadrant_place.png`, the
 placement of run 15, whose floorplan the flow now uses, in
-`runs/quadrant_place_15.png`, the placed top in
+`runs/quadrant_place_15.png`, the placed top of run 15 in
 `runs/regfile_5_place.png` and the top's first routed GDS, with the
 quadrant merged, in `runs/regfile_route.png`.
 
@@ -125,34 +125,47 @@ judged.
 
 Quadrant run 19 (`runs/quadrant_run_19.rst`) cuts the M3 landings of
 the supply stacks to track width in the global route, which then has
-no overflow. Its detailed route, run by hand at eleven threads, ended
-with 12 violations after twenty passes (run 18: 331), all in one spot
-of the west column, and the deck's metal rules on the west column's
-window found no new marker at the cut fills. The flow keeps the cut, so
-`make` rebuilds the quadrant from its global route, and the top after
-it. Run 19 has had no ECO, views or sign-off.
+no overflow. Its detailed route ended with 12 violations after twenty
+passes (run 18: 331), all in one spot of the west column. `make` then
+carried it through the ECO of Vt swaps, GDS and views, and its
+`signoff run`, recorded in `runs/signoff.csv`, failed only on a pending
+row that no longer had a miss (the deck found no violation) and left
+routing (12 violations), LVS (6 shorts), slack (-128.1 ps setup at SS,
+-8.7 ps hold at FF), port skew (79.2 ps) and slew (167 pins) open. A
+reroute of the 97 nets around the 12 markers ended with 69 and was left
+out of the flow.
+
+Top run 15 (`runs/regfile_run_15.rst`) keeps the one-hot select and
+drops the held writeback registers, which placements on quadrant run
+18's views showed to cost 39 ps after the tree and 24 of overflow.
+`make` built it on quadrant run 19's views: +3.2 ps after placement and
+-102.4 ps after the tree. Against run 13, quadrant 3's writeback copy,
+`debug_wdata` and some synthesized logic add about 45 nets across the
+west half of quadrant 2, where the top owns one M6 track in three.
+Its global route was stopped as not converging in its 49th round, like
+run 14's, so the top's signed-off figures are still those of run 12b.
 
 The targets and the figures measured so far are given below. Each figure
 names the run that produced it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, quadrant | 1.06 GHz, WNS >= 0 | -89.5 ps signed off after the ECO of Vt swaps (726 of 12,756 endpoints); -162.8 ps on the route before it | `signoff run`, `runs/quadrant_run_17.rst`, run 17 |
+| Core clock at SS, quadrant | 1.06 GHz, WNS >= 0 | -128.1 ps signed off after the ECO of Vt swaps (868 of 12,756 endpoints, run 19); -89.5 ps in run 17 | `signoff run`, `runs/quadrant_run_19.rst`, runs 17 and 19 |
 | Core clock at SS, top | 1.06 GHz, WNS >= 0 | -314.3 ps signed off (565 of 11,023 endpoints); flat -308.2 ps | `signoff run`, `make flat-timing`, `runs/regfile_run_12.rst`, top run 12b |
-| Hold at FF | no violation | quadrant +2.2 ps signed off (run 17); top -117.1 ps signed off (run 12b, the ports into quadrant 0); flat -82.8 ps in func and -81.6 ps in shift mode (top run 12b, quadrant run 18) | `signoff run`, `make flat-timing`, quadrant run 17, top run 12b |
-| Routing | clean on M1 to M6, every third M6 track free | quadrant: 331 router violations after twenty passes, signed off (run 17); 12 after twenty passes in run 19, not signed off; top: global route without overflow, 129 violations after a route capped at eight passes, signed off (run 12b) | `signoff run`, `runs/quadrant_run_17.rst`, `runs/regfile_run_12.rst` |
-| Clock skew at the quadrant ports | at most 47 ps | 53.9 ps at SS signed off (run 17, 190 of 4,878 port registers); 39.6 ps in run 10 | `signoff run`, quadrant runs 10 and 17 |
+| Hold at FF | no violation | quadrant -8.7 ps signed off (run 19, 14 load queue scan inputs), +2.2 ps in run 17; top -117.1 ps signed off (run 12b, the ports into quadrant 0); flat -82.8 ps in func and -81.6 ps in shift mode (top run 12b, quadrant run 18) | `signoff run`, `make flat-timing`, quadrant run 17, top run 12b |
+| Routing | clean on M1 to M6, every third M6 track free | quadrant: 12 router violations after twenty passes, signed off (run 19; run 17: 331); top: global route without overflow, 129 violations after a route capped at eight passes, signed off (run 12b) | `signoff run`, `runs/quadrant_run_19.rst`, `runs/regfile_run_12.rst` |
+| Clock skew at the quadrant ports | at most 47 ps | 79.2 ps at SS signed off (run 19, 24 of 4,878 port registers); 53.9 ps in run 17, 39.6 ps in run 10 | `signoff run`, quadrant runs 10, 17 and 19 |
 | AXI clock | 530 MHz, divided | constrained as a generated clock on the gate | `constraints/` |
 | Uncertainty | 28 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | SLVT share | at most 25% of cells | quadrant 6.06%, top 4.36%, flat 5.71% on final databases | `make check-vt`, quadrant run 18, top run 12b |
 | Starting utilization | 53% | quadrant 52.8% at the floorplan | `doc/plan.rst` section 9.5 |
 | Channels | at most 12 um | 12.000 um | `make check-floorplan-top` |
-| Static drop, quadrant share | 1.0% per rail | 0.55% VDD, 0.58% VSS signed off | `signoff run`, run 17 |
+| Static drop, quadrant share | 1.0% per rail | 0.58% worst rail signed off | `signoff run`, run 19 |
 | Static drop, top share | 2.0% per rail | 1.76% VDD, 1.33% VSS signed off | `signoff run`, top run 12b |
 | Operand latency | at most 7 cycles | 5 cycles on RTL, and on the final netlists of both levels | bench `+test=workload`, `make flat-bench`, top run 12b and quadrant run 18 |
 | Dispatch rate, conflict-free | 100% | 100% | bench `+test=workload` |
 | Dispatch rate, merged reads | reported | 75.19% (three collectors) | bench `+test=workload` |
-| Quadrant power, workload at TT | reported | 109.0 mW | `signoff run`, run 17 |
+| Quadrant power, workload at TT | reported | 108.9 mW | `signoff run`, run 19 |
 | Block power, workload at TT | reported | 470.0 mW (each quadrant with its own run's figure) | `signoff run`, top run 12b |
 | Quadrant cells | about 26,000 | 35,413 synthesized | `make synth-quadrant`, runs 10 and 17 |
 | Top cells | about 16,000 | 27,196 synthesized | `make synth-regfile` |
