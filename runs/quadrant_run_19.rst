@@ -280,7 +280,40 @@ added to the flow. Its report was not written, because the report path
 was not substituted inside the command that caught the router's output,
 so where the 69 lie was not read.
 
-8. Open
+8. Macro rail landings
+======================
+
+The top's deck reports M4.W.3 (an M4 height that is an even multiple of
+24 nm) on the M4 landing of the macro grid's VIA45, 120 by 96 nm. The
+landing is the only shape on a bank macro's rail in the GDS, because
+the macro has no layout. ``power_grid.tcl`` now redraws that via with a
+landing of 72 nm, flush with the rail's lower edge, so that both of its
+horizontal edges stay on the 24 nm grid and the cuts keep 12 nm of M4
+above them.
+
+The redraw was tried on a copy of run 19's final database (one via
+definition, 3,344 placements), streamed with ``scripts/stream_gds.sh``,
+and the deck's M4 and V4 rules (M4.W.1 to M4.AUX.3, V4.W.1 to
+V4.M5.AUX.2 and M4.AUX.1) were run on the whole GDS of both:
+
+=================  ==============  ==============
+Rule               Run 19          Redrawn
+=================  ==============  ==============
+M4.W.3             2               0
+M4.W.5             2               2
+M4.S.5             11,132          11,132
+M4.AUX.1           398,706         398,706
+V4.M5.AUX.2        14,446          14,446
+V4.M4.EN.1         0               0
+=================  ==============  ==============
+
+The deck runs hierarchically, so each marker inside the via's cell
+stands for all of its placements. The power stage with the redraw
+passes ``check_power_grid`` and reads the same drop as before (0.54%
+VDD, 0.61% VSS, macros alone). The quadrant has not been built with it,
+and ``make`` rebuilds the quadrant from its power stage.
+
+9. Open
 =======
 
 - The route ran at eleven threads outside ``make``, and ``make`` took

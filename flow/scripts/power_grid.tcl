@@ -113,6 +113,59 @@ foreach {name offset type} {VDD 0 POWER VSS 64 GROUND} {
 }
 puts "M6 supply straps $strap_count, VIA56 cuts $via_count"
 
+# ------------------------------------------------------------ macro rail landings
+# The supply vias onto the macros' M4 rails take the rail's full height
+# (96 nm), an even multiple of the 24 nm minimum, which the deck's
+# M4.W.3 forbids. Each such via is redrawn with its M4 landing 72 nm tall
+# and flush with the rail's lower edge, so that both horizontal edges
+# stay on the 24 nm grid and the cuts keep 12 nm of M4 above them.
+set m4      [$tech findLayer M4]
+set redrawn [dict create]
+foreach via [$block getVias] {
+  set landing ""
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $m4} {
+      set landing $box
+    }
+  }
+  if {$landing eq "" || ([$landing getDY] / 24) % 2 != 0 || [$landing getDY] % 24 != 0} {
+    continue
+  }
+  set name "[$via getName]_M4W3"
+  set fixed [odb::dbVia_create $block $name]
+  foreach box [$via getBoxes] {
+    set y1 [$box yMax]
+    if {$box eq $landing} {
+      set y1 [expr {[$box yMax] - 24}]
+    }
+    odb::dbBox_create $fixed [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] $y1
+  }
+  dict set redrawn [$via getName] $fixed
+}
+
+set swapped 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL" || ![dict exists $redrawn [$via getName]]} {
+        continue
+      }
+      set centre [$sbox getViaXY]
+      odb::dbSBox_create $swire [dict get $redrawn [$via getName]] [lindex $centre 0] [lindex $centre 1] [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      incr swapped
+    }
+  }
+}
+puts "Macro rail landings: [dict size $redrawn] vias redrawn, $swapped placed"
+
 # ------------------------------------------------------------ checks
 check_power_grid -net VDD -error_file $build_dir/power_grid_vdd.rpt
 check_power_grid -net VSS -error_file $build_dir/power_grid_vss.rpt
