@@ -109,13 +109,40 @@ minutes. Each round was taking about four minutes by then, where runs
 12b and 13 had finished after 24 and 27 rounds. The router does not
 print its overflow between rounds, so the trend was not read.
 
-5. Open
+5. Select as two pairs, tried
+=============================
+
+A select built as a west pair (quadrant 0 over quadrant 1), an east
+pair (quadrant 2 over quadrant 3) and a final choice between them was
+written in a second checkout, so that one 32-bit value would leave each
+pair. A Yosys equivalence run (``equiv_make``, ``equiv_simple -seq 2``,
+``equiv_induct -seq 2``) proved all 863 points equal to the one-hot
+module, and failed with 42 unproven points on a copy with the default
+removed and on one with the pairs' order swapped. The bench passed
+(``signoff run signoff/regfile.toml --only design,bench``).
+
+Synthesis grew the top from 4,582.2 to 4,653.3 um2 of cells (27,924 to
+28,752 cells). The select alone maps to 177.1 um2 of two-input
+multiplexers against 164.3 um2 of AO222 cells, and ABC mapped the rest
+of the flat design differently as well. The floorplan then stopped:
+
+::
+
+    the netlist needs 437.424 x 218.712 um, over the frozen outline
+
+At 53% the spine already needed 44.360 um of its 44.496 um in run 15b,
+which leaves about 15 um2 of cell area for any RTL change. The pairs
+were therefore neither placed nor routed, and the change was not
+adopted.
+
+6. Open
 =======
 
 - The top has no global route without overflow on the one-hot select.
   The crossings of section 3 are the measured cause. Candidates for the
-  next run are a select built as a west and an east pair, so that one
-  32-bit value leaves each pair near its quadrants, and a look at why
-  ``debug_wdata`` crosses in more places than in run 13.
+  next run are a look at why ``debug_wdata`` crosses in more places
+  than in run 13, and at the synthesized logic that joins the east
+  channel to the spine. A select built as two pairs does not fit the
+  frozen outline (section 5).
 - Nothing of run 15 was routed or signed off. The top's signed-off
   figures are still those of run 12b.
