@@ -134,6 +134,10 @@ routing (12 violations), LVS (6 shorts), slack (-128.1 ps setup at SS,
 -8.7 ps hold at FF), port skew (79.2 ps) and slew (167 pins) open. A
 reroute of the 97 nets around the 12 markers ended with 69 and was left
 out of the flow.
+The flow's power stage now redraws the macro rails' VIA45 landing 72 nm
+tall, which on run 19's GDS removes the deck's M4.W.3 markers that the
+top's sign-off reports, so `make` rebuilds the quadrant from its power
+stage.
 
 Top run 15 (`runs/regfile_run_15.rst`) keeps the one-hot select and
 drops the held writeback registers, which placements on quadrant run
