@@ -88,6 +88,8 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Hold        Overflow   D
        finished by make (k)
 19     reroute of the 97       not read    not read     not read    0 (i)      69      not read
        nets near the markers
+20     detailed route, 17      not read    not read     not read    0 (i)      0       not read
+       passes (l)
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
 (a) Ten rounds, with 5% of M3 and M5 held back. (b) On the global
@@ -115,7 +117,8 @@ and the M3 fills of the supply stacks cut to track width. (j) On the
 finish stage's extraction of the route, without the ECO; the route ran
 at eleven threads outside ``make``. (k) Sign-off figures; ``make``
 took the route of the row above as its route stage, since its input and
-command were the same.
+command were the same. (l) Run 19's flow with the macro rails'
+VIA45 landing redrawn 72 nm tall, built by ``make``.
 
 Runs 1 and 2 report global placement. Run 6 tried exclusive fences and
 was not carried on. Runs 11 to 15 try other floorplans on run 10's
@@ -144,6 +147,8 @@ Record                         Subject
 ``quadrant_run_19.rst``        Run 19: the supply stacks' M3 fills at track
                                width, the global route without overflow, the
                                route to the end and the deck on its fills
+``quadrant_run_20.rst``        Run 20: the macro rail landings redrawn, the
+                               route without violation
 ``bench_mutants.rst``          Mutants that the bench cannot see
 ``check_floorplan.rst``        The floorplan check on a damaged database
 =============================  ===============================================

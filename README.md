@@ -138,6 +138,9 @@ The flow's power stage now redraws the macro rails' VIA45 landing 72 nm
 tall, which on run 19's GDS removes the deck's M4.W.3 markers that the
 top's sign-off reports, so `make` rebuilds the quadrant from its power
 stage.
+Quadrant run 20 (`runs/quadrant_run_20.rst`), built so by `make`,
+ended its detailed route with no violation after seventeen passes. Its
+ECO, views and sign-off had not ended when this was written.
 
 Top run 15 (`runs/regfile_run_15.rst`) keeps the one-hot select and
 drops the held writeback registers, which placements on quadrant run
