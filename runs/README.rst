@@ -90,6 +90,8 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Hold        Overflow   D
        nets near the markers
 20     detailed route, 17      not read    not read     not read    0 (i)      0       not read
        passes (l)
+20     ECO by Vt swaps,        -118.3      -27.2        -10.7       0 (i)      0       57%
+       finished by make (k)
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
 (a) Ten rounds, with 5% of M3 and M5 held back. (b) On the global
@@ -148,7 +150,7 @@ Record                         Subject
                                width, the global route without overflow, the
                                route to the end and the deck on its fills
 ``quadrant_run_20.rst``        Run 20: the macro rail landings redrawn, the
-                               route without violation
+                               route without violation, sign-off
 ``bench_mutants.rst``          Mutants that the bench cannot see
 ``check_floorplan.rst``        The floorplan check on a damaged database
 =============================  ===============================================

@@ -31,8 +31,32 @@ seventeen passes, and its first passes are within 1% of run 19's. Why
 the spot cleared, whether through the landings or through the router's
 own variation, was not examined.
 
-3. Open
+3. ECO and sign-off
+===================
+
+The ECO of Vt swaps made 2,624 swaps, 1,274 of them for hold, and left
+-113.5 ps of setup and -10.7 ps of hold on the finish stage's
+extraction. ``signoff run signoff/quadrant.toml --record`` then gave
+SIGNOFF FAIL, with 22 groups passed. Routing, LVS and DRC found nothing,
+and routing and LVS failed only because their pending rows had no miss
+left, so both rows were removed.
+
+=================================  ===============  ===============
+Figure, sign-off                   Run 19           Run 20
+=================================  ===============  ===============
+Router violations                  12               0
+LVS shorts                         6                0
+Setup func SS                      -128.1 ps        -118.3 ps
+Setup func TT                      -68.2 ps         -57.6 ps
+Hold func FF                       -8.7 ps          -10.7 ps
+Port skew SS                       79.2 ps          79.6 ps
+Pins over the slew limit, SS       167              241
+=================================  ===============  ===============
+
+4. Open
 =======
 
-- The ECO, finish, GDS, views and sign-off of run 20 had not ended when
-  this record was written.
+- Setup, hold, port skew and slew stay open, as in run 19. The worst
+  paths are the same: ``uniform_collector`` and macro read data to the
+  collector slots, and the load queue's scan inputs for hold.
+- The top has not been built on run 20's views.

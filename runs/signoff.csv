@@ -8,13 +8,13 @@ quadrant,core_area_um2,17995.2
 quadrant,die_area_um2,18632.5
 quadrant,excepted_endpoints,0
 quadrant,exceptions,2
-quadrant,hold_slack_ns,-0.008715
+quadrant,hold_slack_ns,-0.010654
 quadrant,period_ns,0.943
-quadrant,power_mw,108.881
-quadrant,setup_slack_ns,-0.128081
+quadrant,power_mw,108.886
+quadrant,setup_slack_ns,-0.118264
 quadrant,synth_cells,35413
 quadrant,timed_endpoints,27440
-quadrant,wire_length_um,615178
+quadrant,wire_length_um,615168
 regfile,bench_cycles,2792
 regfile,bench_dispatch_rate_pct,100
 regfile,bench_merged_dispatch_rate_pct,75.19
