@@ -158,7 +158,7 @@ Record                         Subject
 ``quadrant_place.png`` shows the placed quadrant of run 18, which
 places as run 17: macros in green, flip-flops in blue, other cells in
 grey and the M6 supply straps in red. ``quadrant_route.png`` shows run
-19's routed GDS, drawn layers M2 to M6 alone.
+20's routed GDS, drawn layers M2 to M6 alone.
 
 2. Top
 ======

@@ -17,7 +17,7 @@ crossbar). It holds 68 `fakeregfile_128x64` macros in all.
 
 ![Routed quadrant](runs/quadrant_route.png)
 
-The picture shows the routed quadrant of run 19 (`runs/README.rst`),
+The picture shows the routed quadrant of run 20 (`runs/README.rst`),
 drawn layers M2 to M6: the four macro columns in black and the wiring in
 grey and green. Its placement is in `runs/quadrant_place.png`, the
 placement of run 15, whose floorplan the flow now uses, in
