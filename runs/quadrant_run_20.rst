@@ -57,6 +57,34 @@ Pins over the slew limit, SS       167              241
 =======
 
 - Setup, hold, port skew and slew stay open, as in run 19. The worst
-  paths are the same: ``uniform_collector`` and macro read data to the
-  collector slots, and the load queue's scan inputs for hold.
-- The top has not been built on run 20's views.
+  setup paths are the same: ``uniform_collector`` and macro read data to
+  the collector slots. The eight hold misses are three load queue scan
+  inputs (-10.7 ps at ``u_load_queue.head_data[127]``), two collector
+  scan inputs and three ALU writeback data inputs
+  (``u_write_port.alu_data[211]``, ``[52]`` and ``[0]``, -3.9 to -1.1 ps).
+- Top run 16 is built on run 20's views (``regfile_run_16.rst``).
+
+5. Routed ECO, tried
+====================
+
+An ECO with new cells was tried on a copy of run 20's ECO database, with
+sign-off's SPEF read for each corner. It placed 13 HB delay cells at the
+hold endpoints whose setup slack was at least 100 ps, stepping each up
+from HB1 to HB4 until its hold reached +3 ps, and one ``BUFx4f`` halfway
+along each of the 64 nets still over the slew limit at SS. Unchanged
+cells were locked through legalization, and the wires of the 154 touched
+nets were removed. In that session ten of the thirteen endpoints reached
++5.5 to +10 ps of hold.
+
+The detailed route did not finish, so the ECO was not adopted:
+
+- A plain ``detailed_route`` on the routed block passed 16 GB within a
+  fifth of its first pass and was stopped.
+- With every other net held as special wiring, half of the touched nets
+  (77) ended at 95 violations after ten passes, 73 of them shorts between
+  a new net and a held one in the congested west column. The session then
+  stopped with signal 11 after writing its report. Thirteen hold cells
+  alone (26 nets) stayed at 10 violations.
+
+Setup, slew, routing, DRC and LVS after the change were therefore not
+measured.

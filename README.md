@@ -161,7 +161,7 @@ names the run that produced it.
 |---|---|---|---|
 | Core clock at SS, quadrant | 1.06 GHz, WNS >= 0 | -118.3 ps signed off after the ECO of Vt swaps (879 of 12,756 endpoints, run 20); -89.5 ps in run 17 | `signoff run`, `runs/quadrant_run_20.rst`, runs 17 and 20 |
 | Core clock at SS, top | 1.06 GHz, WNS >= 0 | -314.3 ps signed off (565 of 11,023 endpoints); flat -308.2 ps | `signoff run`, `make flat-timing`, `runs/regfile_run_12.rst`, top run 12b |
-| Hold at FF | no violation | quadrant -10.7 ps signed off (run 20, 8 load queue scan inputs), +2.2 ps in run 17; top -117.1 ps signed off (run 12b, the ports into quadrant 0); flat -82.8 ps in func and -81.6 ps in shift mode (top run 12b, quadrant run 18) | `signoff run`, `make flat-timing`, quadrant run 17, top run 12b |
+| Hold at FF | no violation | quadrant -10.7 ps signed off (run 20, 8 endpoints, most of them scan inputs), +2.2 ps in run 17; top -117.1 ps signed off (run 12b, the ports into quadrant 0); flat -82.8 ps in func and -81.6 ps in shift mode (top run 12b, quadrant run 18) | `signoff run`, `make flat-timing`, quadrant run 17, top run 12b |
 | Routing | clean on M1 to M6, every third M6 track free | quadrant: no router violation, signed off (run 20; run 19: 12); top: global route without overflow, 129 violations after a route capped at eight passes, signed off (run 12b) | `signoff run`, `runs/quadrant_run_20.rst`, `runs/regfile_run_12.rst` |
 | Clock skew at the quadrant ports | at most 47 ps | 79.6 ps at SS signed off (run 20, 24 of 4,878 port registers); 53.9 ps in run 17, 39.6 ps in run 10 | `signoff run`, quadrant runs 10, 17 and 20 |
 | AXI clock | 530 MHz, divided | constrained as a generated clock on the gate | `constraints/` |
