@@ -245,6 +245,12 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Drop        Overflow   D
 15     clock tree              -102.4      -4.50        not run     -          -       not read
 15     global route, stopped   not read    not read     not run     not read   -       not read
        in round 49
+16     detailed placement (p)  +0.9        0            1.19%       not run    -       not read
+16     clock tree              -94.7       -5.53        not run     -          -       not read
+16     global route, ten       not read    not read     not run     274        -       not read
+       rounds
+16     global route, two       -1,125.7    -86.3 (a)    not run     0          -       not read
+       repair rounds           (a)
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
 (a) On the router's wires, with both corners loaded, for run 4 before
@@ -278,7 +284,9 @@ hand at other thread counts. (m) The uniform writeback select one-hot,
 and its 43 registers held between the uniform macro columns through
 global placement, on quadrant run 18's final views. (n) Run 14 without
 the held registers, on quadrant run 18's final views. (o) Run 15b built
-by make from synthesis on quadrant run 19's final views.
+by make from synthesis on quadrant run 19's final views. (p) Run 15's
+netlist and floorplan built by make on quadrant run 20's final views; its
+global route ended without overflow after 33 rounds.
 
 Run 4 takes its quadrant views from the routed quadrant, timed with its 
 tree. Its hold after the tree was -92.0 ps at FF. The records are listed
@@ -310,7 +318,9 @@ Record                         Subject
                                its registers between the macro columns
 ``regfile_run_15.rst``         Runs 15a, 15b and 15: the held registers
                                taken out, nets across quadrant 2
+``regfile_run_16.rst``         Run 16: the full pass on quadrant run 20,
+                               the global route without overflow
 =============================  ===============================================
 
-``regfile_5_place.png`` shows the placed top of run 15: quadrants in
+``regfile_5_place.png`` shows the placed top of run 16: quadrants in
 pink, uniform macros in green and the top's cells in grey.

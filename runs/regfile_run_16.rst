@@ -1,0 +1,106 @@
+==========================================================
+Top Run 16: The Full Pass on Quadrant Run 20
+==========================================================
+
+1. Build
+========
+
+Run 16 is the top built by ``make`` from placement on quadrant run 20's
+final views. The netlist, floorplan, grid and scan stages were unchanged
+from run 15, so ``make`` kept them. The tree and global route ran with six
+threads, as the stages pin them.
+
+================================  ===============  ===============
+Figure                            Run 15           Run 16
+================================  ===============  ===============
+Quadrant views                    run 19           run 20
+Setup after placement             +3.2 ps          +0.9 ps
+Setup after the tree              -102.4 ps        -94.7 ps
+Setup negative total, tree        -4.50 ns         -5.53 ns
+Hold after the tree               +3.2 ps          -0.8 ps
+Hold endpoints before repair      1,088            2,670
+Hold buffers                      2,669            5,027
+================================  ===============  ===============
+
+Quadrant run 20's views raise the register mean of the top's tree from
+778.2 to 811.4 ps, and the quadrant branches were tuned to 433 to 436 ps
+against 395 to 421 ps in run 15. Twice as many endpoints then missed hold
+before repair.
+
+2. Global route
+===============
+
+The stage's global route ended without overflow after 33 extra rounds
+(24 min 31 s), where run 15 had not ended after 49. A copy of the same
+tree database was routed beside it with four threads and a congestion
+report every five rounds, which gives the trend that the stage's own
+log does not print.
+
+=======  =====================  ==================
+Round    Overflow (report sum)  Cells over limit
+=======  =====================  ==================
+5        1,527                  1,424
+10       557                    533
+15       157                    153
+20       70                     60
+25       2                      2
+30       40                     40
+=======  =====================  ==================
+
+The ten-round figure in the router's own final report was 274, against
+372 for run 15b and 313 for run 13. The overflow rises again between
+rounds 25 and 30, so the round at which the route ends is not a stable
+figure.
+
+The route without overflow is long. Its wire length is 777,565 um against
+661,614 um after ten rounds in run 15b, and the M7 demand nearly doubles
+(241,613 against 125,124 tracks), because the last crossing nets take
+detours through M7 to rows over the quadrants further south. Setup on
+its wires before repair was -734.9 ps and hold -309.0 ps.
+
+3. Tried beside the run
+=======================
+
+Two changes were tried on copies and not adopted.
+
+- The router's other engine (``global_route -use_cugr``) on run 15's
+  tree database ended in ten seconds with 38,004 of wire overflow on
+  8,383 nets and a slack of -2,346.8 ps. It does not take the copy of the
+  abstract that keeps the reserved M6 tracks open as the top's engine
+  does, so it was not pursued.
+- Hold repair at the tree with the kit's HB delay cells freed, on run 16's
+  placement and four threads, put in 890 cells (872 ``HB4xp67``) where
+  the stage put in 5,027 ``BUFx2``. Its ten-round overflow was 530
+  against 274, with 224,711 tracks of M6 demand against 216,295, and one
+  hold miss of -93.2 ps stayed at ``u_load.capture_mask[4]``. The tree
+  itself came out different at four threads (1,037 hold endpoints against
+  2,670), so the two figures do not isolate the delay cells.
+
+4. Nets across quadrant 2
+=========================
+
+Quadrant 3 has 417 north-edge pins that join the top's logic (about 230
+inputs and 190 outputs, scan included), and every one of their nets must
+cross quadrant 2. Run 15's placement had 464 nets whose pins span x 245
+to 325 um, and run 15b's guides 407 nets across x 250 um, so the
+crossings are close to the least that the pin count allows. Of the 464,
+155 have no pin below y 200 um. Most of those are broadcasts to both
+quadrants' north pins (58 of ``uniform_data``, 25 of dispatch), which
+run along the north edge by nature. The east channel holds some 700 cells
+of the top's logic (comparators of the scoreboard clears, the counters'
+capture registers and adders), and 266 of the 464 nets have a pin there.
+
+5. Hold at the load capture registers
+=====================================
+
+After the global route, hold repair stopped at -247.4 ps on
+``u_load.capture_mask[4]``, where the tree stage had left +10.2 ps. At the
+tree the register's clock came 583.7 ps after the edge at FF, against
+446.9 ps for the mean from which the port budget counts, through a wire
+buffer (``wire15912``) and a leaf of 64.6 ps (``clkbuf_leaf_5``) that
+reach the north strip above quadrant 0, where the register sits by its
+port. The tree stage covered the 137 ps with fifteen ``BUFx2`` in
+series. On the router's wires the clock reaches the register still
+later, and repair after the global route could not close the gap. The
+load writeback's capture registers need a clock branch of their own that
+is balanced to the mean, which is the next change for the tree stage.
