@@ -251,6 +251,9 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Drop        Overflow   D
        rounds
 16     global route, two       -1,125.7    -86.3 (a)    not run     0          -       not read
        repair rounds           (a)
+16     detailed route, eight   -864.3 (b)  -89.8 (b)    not run     0          75      not read
+       passes, finished
+16     sign-off                -864.3      -89.7        2.07%       0          75      not read
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
 (a) On the router's wires, with both corners loaded, for run 4 before

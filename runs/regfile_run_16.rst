@@ -104,3 +104,89 @@ series. On the router's wires the clock reaches the register still
 later, and repair after the global route could not close the gap. The
 load writeback's capture registers need a clock branch of their own that
 is balanced to the mean, which is the next change for the tree stage.
+
+6. Detailed route and finish
+============================
+
+``make final-regfile`` then ran the detailed route (twelve threads, eight
+passes) and the finish stage. The route took 45 min with a peak of
+24.9 GB and ended at 75 violations, against 8 for run 13 and 146 for
+run 12b.
+
+=======  ============
+Pass     Violations
+=======  ============
+0        22,535
+1        5,416
+2        4,505
+3        410
+4        96
+5        81
+6        77
+7        75
+=======  ============
+
+Of the 75, 59 are M3 shorts and 15 M3 spacing errors, most of them in
+the north strip above quadrants 0 and 1 and in the spine. The routed wire
+length is 727,628 um. On the finish stage's extraction, setup at SS was
+-864.3 ps and hold at FF -301.0 ps.
+
+7. Sign-off and the project's checks
+====================================
+
+``signoff run signoff/regfile.toml --record`` read SIGNOFF FAIL with 21
+groups passed. The ``drc`` group failed only because its pending row had
+no miss left: the deck found no violation in its 194 windows, so the
+M4.W.3 markers of run 12b are gone with quadrant run 20's redrawn
+landings, and the row was removed. The ``ir`` group failed on a target
+that had no pending row, so one was added.
+
+=================================  ===============  ===============
+Figure, sign-off                   Run 12b          Run 16
+=================================  ===============  ===============
+Quadrant run                       18               20
+Router violations                  129              75
+LVS shorts                         13               2
+Deck violations                    1,632            0
+Setup func SS                      -314.3 ps        -864.3 ps
+Endpoints missing setup, SS        565              819
+Hold func FF                       -117.1 ps        -222.5 ps
+Port skew SS                       81.9 ps          339.0 ps
+Pins over the slew limit, SS       52               166
+Static drop, VDD                   1.76%            2.07%
+=================================  ===============  ===============
+
+The worst setup path is ``u_issue.uniform_data[58]`` to quadrant 0, one
+of the crossing nets that the global route sent round through M7
+(section 2). The hold and port skew misses are the load capture
+registers of section 5: ``u_load.capture_mask[0]`` is clocked at
+1,108 ps at SS against a mean of 769 ps. The VDD drop peaks at
+``clkbuf_4_9__f_core_clk_regs`` in the spine. Coverage, mutants (top
+draw), the bench, gate simulation, equivalence, crossings, macros and
+the power grid pass.
+
+The project's checks ran on the two final netlists:
+
+- Flat timing (``make flat-timing``) fails. Func at SS reads -1,249.1 ps
+  of setup on the uniform boundary, and the release loop -189.7 ps from
+  the ready flags to the top and -437.7 ps from the release to the
+  quadrants. Func at FF reads -221.2 ps of hold at the load capture
+  registers. Shift at SS meets setup, and shift at FF reads -221.3 ps of
+  hold.
+- The scan shift simulation passes on both levels (top: 76 chains with
+  24,547 registers, quadrant: 16 chains with 5,210).
+- The flat bench passes with an operand latency of 5 cycles.
+
+8. Open
+=======
+
+- The global route converges only by detours that cost some 700 ps on
+  the crossing nets. The quadrant pins all lie on the north edge, and
+  the crossings are near the least that their count allows, so the
+  next change is to the pin order or to where the top's logic for
+  quadrants 0 and 3 sits, not to the router's settings.
+- The load capture registers need a clock branch balanced to the mean
+  (section 5).
+- The VDD drop is 0.07 points over the top's share.
+- The 75 router violations are M3 shorts at the supply rails in the
+  north strip and the spine.
