@@ -165,6 +165,11 @@ registers of section 5: ``u_load.capture_mask[0]`` is clocked at
 draw), the bench, gate simulation, equivalence, crossings, macros and
 the power grid pass.
 
+The full run's ``levels`` group read FAIL, because quadrant run 20's
+stored result still said FAIL for two pending rows that had been removed
+after it. The quadrant was signed off again on run 20 with the same
+figures and read SIGNOFF OPEN, and ``--only levels`` then read OPEN.
+
 The project's checks ran on the two final netlists:
 
 - Flat timing (``make flat-timing``) fails. Func at SS reads -1,249.1 ps

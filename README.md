@@ -77,18 +77,18 @@ names the run that produced it.
 | SLVT share | at most 25% of cells | quadrant 5.02%, top 4.71%, flat 4.96% on final databases | `make check-vt`, quadrant run 20, top run 16 |
 | Starting utilization | 53% | quadrant 52.8% at the floorplan | `doc/plan.rst` section 9.5 |
 | Channels | at most 12 um | 12.000 um | `make check-floorplan-top` |
-| Static drop, quadrant share | 1.0% per rail | 0.58% worst rail signed off | `signoff run`, run 19 |
+| Static drop, quadrant share | 1.0% per rail | 0.58% worst rail signed off | `signoff run`, run 20 |
 | Static drop, top share | 2.0% per rail | 2.07% VDD (over), 1.32% VSS signed off; 1.76% VDD in run 12b | `signoff run`, top run 16 |
 | Operand latency | at most 7 cycles | 5 cycles on RTL, and on the final netlists of both levels | bench `+test=workload`, `make flat-bench`, top run 16 and quadrant run 20 |
 | Dispatch rate, conflict-free | 100% | 100% | bench `+test=workload` |
 | Dispatch rate, merged reads | reported | 75.19% (three collectors) | bench `+test=workload` |
-| Quadrant power, workload at TT | reported | 108.9 mW | `signoff run`, run 19 |
+| Quadrant power, workload at TT | reported | 108.9 mW | `signoff run`, run 20 |
 | Block power, workload at TT | reported | 471.3 mW (each quadrant with its own run's figure) | `signoff run`, top run 16 |
 | Quadrant cells | about 26,000 | 35,413 synthesized | `make synth-quadrant`, runs 10 and 17 |
 | Top cells | about 16,000 | 27,916 synthesized | `make synth-regfile`, top run 16 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants, quadrant draw | 85% and 70% | 28 of 30, 19 of 20 | `signoff run`, runs 10 and 17 |
-| Mutants, top draw | 85% and 70% | 30 of 30, 20 of 20 (top run 14's RTL with the macro model's read collision rule; 28 of 30 on run 12b's) | `signoff run signoff/regfile.toml --only mutants` |
+| Mutants, top draw | 85% and 70% | 30 of 30, 20 of 20 (one control mutant equivalent) | `signoff run`, top run 16 |
 
 Random seeds 1 to 300 of the bench's random run pass. The macro power of
 3.5 mW each and every figure that rests on the macros' typical-only
