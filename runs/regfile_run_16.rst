@@ -181,6 +181,13 @@ The project's checks ran on the two final netlists:
 - The scan shift simulation passes on both levels (top: 76 chains with
   24,547 registers, quadrant: 16 chains with 5,210).
 - The flat bench passes with an operand latency of 5 cycles.
+- The four-state reset simulation passes on the RTL (11 control outputs
+  known from the ninth edge in reset).
+- The top's floorplan check passes. Estimated from placement, it reads an
+  insertion delay of 783.4 ps at SS and 630.7 ps at FF, and a skew
+  across the levels of 413.2 ps and 315.1 ps.
+- The Vt check passes: SLVT is 5.02% of the quadrant's cells, 4.71% of
+  the top's and 4.96% flat.
 
 8. Open
 =======
