@@ -86,14 +86,15 @@ the lanes of ``alu_wb_mask`` that are its own. The lanes must send a
 writeback only for an operation whose operands they have received, and
 only while that operation's scoreboard entry names those lanes. A
 writeback to a uniform destination must carry the same valid, warp and
-destination on all four quadrant copies.
+destination bits 6:0 on all four quadrant copies.
 
 2.4 Load writeback
 ------------------
 
 A load is accepted at an edge at which ``load_wb_valid`` and
-``load_wb_ready`` are both high. The rules of the ALU writeback about
-which lanes may be written apply to loads too.
+``load_wb_ready`` are both high. The load/store unit may change or
+withdraw an offer that was not accepted. The rules of the ALU writeback
+about which lanes may be written apply to loads too.
 
 2.5 Reset
 ---------
@@ -123,16 +124,16 @@ Address            Access  Name                Contents
 
 The responses are given in the following table.
 
-=============================================  =============================
+=============================================  =======================================================
 Access                                         Response
-=============================================  =============================
+=============================================  =======================================================
 Any mapped access while the top is in reset    SLVERR, read data zero
-Access waiting in the core domain at a reset   SLVERR, read data zero
+Access waiting in the core domain at a reset   SLVERR, read data zero; a write may have been performed
 Write to a read-only counter                   SLVERR, nothing written
 Read of ``COUNTER_CLEAR``                      OKAY, data zero
 Address outside the map                        DECERR, read data zero
 Any other                                      OKAY
-=============================================  =============================
+=============================================  =======================================================
 
 4. Meeting Requests
 ===================
@@ -140,9 +141,9 @@ Any other                                      OKAY
 Where two requests meet on one address or resource in one cycle, the
 outcome is given in the following table.
 
-=================================================  ===========================================================
+=================================================  ==============================================================
 Requests                                           Outcome
-=================================================  ===========================================================
+=================================================  ==============================================================
 ALU and load writes to one macro                   ALU writes, the load waits (whole load, next free cycle)
 ALU or load write and a debug write to one macro   The writeback writes, the debug write waits
 ALU uniform write and uniform load to one macro    ALU writes, the uniform load waits
@@ -151,15 +152,16 @@ Debug read and a write of the same row             The debug read is refused and
 Uniform read and a write of the same row           The uniform read is refused and the operation held a cycle
 Operation reads of one macro, different rows       Oldest collector's row wins, others retry
 Operation reads of one macro, same row             One read serves all of them
-Debug read and operation reads of one macro        Operations first, until the debug read has waited 16 cycles
+Debug read and operation reads of one macro        Operations first, until the debug read is refused at 16 edges
 Debug write and an operation on one register       Order free: the operation reads the old or new value
 Debug read and a writeback of one register         Order free: the debug read returns the old or new value
+Debug write and a writeback of one register        Order free: the register keeps either value
 Two debug accesses                                 Never meet, one access at a time
-Core reset and an issue or load transfer           Transfer at the reset edge is discarded
-Core reset and a waiting debug access              SLVERR, read data zero
+Core reset and an issue or load transfer           The operation is discarded, a vector load may still be written
+Core reset and a waiting debug access              SLVERR, read data zero, a write may have been performed
 AXI reset and a waiting debug access               Completes in the core domain, response discarded
 Counter clear and a counted event                  Clear wins, the event is not counted
-=================================================  ===========================================================
+=================================================  ==============================================================
 
 5. Quadrant Ports
 =================

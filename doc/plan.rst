@@ -110,14 +110,16 @@ edge k at which ``core_rst_n`` is first sampled low.
 =========  ===============================================================
 Edge       Effect
 =========  ===============================================================
-k          ``issue_ready`` and ``load_wb_ready`` go low. A transfer accepted
-           at edge k is work in flight that the reset discards.
+k          ``issue_ready`` and ``load_wb_ready`` go low. An operation
+           accepted at edge k is discarded, and a vector load may still be
+           written.
 k+1        The top's logic is held in reset from this edge: skid buffer,
            scoreboard, collector pointers, load credits, debug controller,
            counters and all valid flags.
 k+2        Each quadrant is held in reset from this edge: collectors, load
-           queue, write port, debug state and all valid flags. ALU
-           writebacks presented at this edge or later are dropped.
+           queue, write port, debug state and all valid flags. Vector ALU
+           writebacks presented at this edge or later are dropped, and
+           uniform ones from edge k-1.
 =========  ===============================================================
 
 Counting from the edge m at which ``core_rst_n`` is first sampled high
@@ -130,10 +132,11 @@ before the reset, and ``core_rst_n`` must stay low until no writeback of
 that work can still arrive. A writeback of such work would clear the
 scoreboard entry of a new operation with the same warp and destination.
 
-While the top is in reset the AXI slave answers every access that needs
-the core domain with SLVERR and read data zero, and an access already
-waiting in the core domain is answered the same way. SRAM contents are
-kept through both resets.
+The AXI slave answers every mapped access that it takes at edges k+1 to
+m with SLVERR and read data zero, and performs none. An access already
+waiting in the core domain at edge k+1 is answered the same way, and a
+write among them may have been performed before the reset, never after.
+SRAM contents are kept through both resets.
 
 3.4 AXI reset
 -------------
@@ -247,7 +250,7 @@ all of the following hold in the cycle before it:
   a free scoreboard entry.
 * A collector is free, or is being released at the same edge.
 * No load has waited at the head of a queue for 8 cycles or more, and no
-  debug request has waited for 16 cycles or more (section 8.2).
+  debug request has waited for 16 cycles or more (section 7.2).
 * Every uniform row that its sources need has been read, or is read at
   this edge.
 
@@ -298,11 +301,12 @@ register, and the top moves the operation's warp, destination and
 pass-through into the sideband output register.
 
 The rate of one operation per cycle holds while no operation's own
-sources meet in one macro with different rows and no debug access takes
-a port. An operation whose read slips one cycle holds its collector one
-cycle longer. With three collectors this costs one cycle of rate, even
-where its late read merges with the next operation's, because release is
-in order. Four collectors absorb one slipped read for each operation.
+sources meet in one macro with different rows, no debug access takes a
+port and no read meets a write of its own row (rule 1 of section 5.5).
+An operation whose read slips one cycle holds its collector one cycle
+longer. With three collectors this costs one cycle of rate, even where
+its late read merges with the next operation's, because release is in
+order. Four collectors absorb one slipped read for each operation.
 
 5.5 Bank arbitration
 --------------------
@@ -314,8 +318,8 @@ in this order.
 
 1. A request for a row that the same macro writes at this edge is
    refused. This also holds for a debug read.
-2. A debug read that has waited 16 cycles takes the macro, and every
-   operation request for it is refused.
+2. A debug read refused at 16 edges takes its macro's read port at the
+   next edge, and every operation request for that macro is refused.
 3. Otherwise the oldest collector among the requests that remain, its
    lowest source first, chooses the row. Every remaining request for the
    same row is granted with it, from any collector. Requests for other
@@ -374,11 +378,12 @@ lanes at a+3. ``alu_wb_`` has no ready and is never refused while the
 quadrant is out of reset.
 
 A writeback to a uniform destination writes the value of its lowest
-active lane. On the ALU port it must carry the same valid, warp and
-destination on all four quadrant copies. Each quadrant sends the value
-of its lowest active lane to the top at a+1, the top takes the lowest
-quadrant with an active lane at a+2, and writes the uniform macro and
-clears the scoreboard at a+3.
+active lane. A uniform writeback with no active lane writes and clears
+nothing. On the ALU port it must carry the same valid, warp and
+destination bits 6:0 on all four quadrant copies. Each quadrant sends
+the value of its lowest active lane to the top at a+1, the top takes the
+lowest quadrant with an active lane at a+2, and writes the uniform macro
+and clears the scoreboard at a+3.
 
 6.3 Load writeback and credits
 ------------------------------
@@ -392,15 +397,19 @@ top leaves reset.
 A load to a vector register enters the four-entry load queue of every
 quadrant at its acceptance edge, with the lane mask and data bits of the
 quadrant's lanes. Each queue drains in order. The credit returns when
-every quadrant has written the load. A quadrant with no active lane in a
-load completes it at the head of its queue without a write.
+every quadrant has written the load. It is free from the second edge
+after the last quadrant's write, and ``load_wb_ready`` can rise at that
+edge. A quadrant with no active lane in a load completes it at the head
+of its queue without a write.
 
 A load to a uniform register writes the value of its lowest active lane.
 Each quadrant registers the value of its own lowest active lane at the
 acceptance edge, and the top places the load in its own four-entry
-uniform load queue at the next edge. The credit returns when the top
-writes it. A load with no active lane writes nothing and returns its
-credit at once.
+uniform load queue at the next edge. The top writes the head of that
+queue at the first edge from acceptance + 2 at which no ALU uniform
+write uses its macro, and drops its scoreboard lanes and frees its
+credit at that edge. A load with no active lane writes nothing and
+returns its credit at the next edge after acceptance.
 
 6.4 Write port priority
 -----------------------
@@ -438,10 +447,10 @@ to a uniform register uses the uniform macro's port in the same way.
 ------------------
 
 A debug request that has waited 16 cycles blocks the dispatch of new
-operations until it is served. A debug read that has waited 16 cycles
-also takes its macro's read port at the next edge. A debug write waits
-for a free write port, which the blocked issue guarantees, because every
-ALU and load writeback comes from an operation issued here.
+operations until it is served. A debug read refused at 16 edges takes
+its macro's read port at the next edge. A debug write waits for a free
+write port, which the blocked issue guarantees, because every ALU and
+load writeback comes from an operation issued here.
 
 7.3 Counters
 ------------
