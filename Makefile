@@ -76,11 +76,15 @@ scan-quadrant: power-quadrant
 	$(call stage,$(QUADRANT)/4_scan.odb,$(QUADRANT)/3_power.odb flow/scripts/scan.tcl $(QUADRANT_TCL), \
 	  $(QUADRANT_RUN) flow/scripts/scan.tcl 2>&1 | tee $(QUADRANT)/4_scan.log)
 
-# Global placement also stops on a constraint that matches no object.
+# Placement also stops on a constraint that matches no object, which the
+# timer reports only as a warning.
+NOT_FOUND      := \[WARNING STA-03[0-9][0-9]\] .* not found
+
 gpl-quadrant: scan-quadrant
-	$(call stage,$(QUADRANT)/5_1_global_place.odb,$(QUADRANT)/4_scan.odb flow/scripts/global_place.tcl $(QUADRANT_TCL), \
+	$(call stage,$(QUADRANT)/5_1_global_place.odb,$(QUADRANT)/4_scan.odb flow/scripts/global_place.tcl \
+	  flow/scripts/check_constraints.tcl $(QUADRANT_TCL), \
 	  $(QUADRANT_RUN) flow/scripts/global_place.tcl 2>&1 | tee $(QUADRANT)/5_1_global_place.log && \
-	  { ! grep -E "STA-036[3-6]" $(QUADRANT)/5_1_global_place.log || exit 1; })
+	  { ! grep -E "$(NOT_FOUND)" $(QUADRANT)/5_1_global_place.log || exit 1; })
 
 place-quadrant: gpl-quadrant
 	$(call stage,$(QUADRANT)/5_place.odb,$(QUADRANT)/5_1_global_place.odb flow/scripts/place.tcl $(QUADRANT_TCL), \

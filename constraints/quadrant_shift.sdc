@@ -24,9 +24,15 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # ---------------------------------------------------------------- mode
 
-# Shift mode holds the shift enable high. Every flip-flop then takes its
-# scan input, and every clock gate passes the clock.
-set_case_analysis 1 [get_ports scan_enable]
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+set scan_enables [get_pins -of_objects $scan_flops -filter "direction == input && lib_pin_name == SE"]
+
+# The shift enable is held high at the scan flip-flops, not at the port.
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so a
+# constant on the port would leave every gated register and macro clock
+# pin untimed. The clock gates see the enable as an input at the shift
+# period, and their functional enables are free, so each passes the clock.
+set_case_analysis 1 $scan_enables
 
 # ---------------------------------------------------------------- drivers and loads
 

@@ -18,7 +18,8 @@ CELL_MODELS       := $(foreach flavour,R L SL,$(CHECKS_DIR)/cells/asap7_$(flavou
 
 .PHONY: checks check-scan-shift check-scan-shift-quadrant check-scan-shift-regfile \
         check-reset-x check-vt check-floorplan-top \
-        test-checks test-scan-shift test-reset-x test-vt test-floorplan-top test-flat-timing
+        test-checks test-scan-shift test-reset-x test-vt test-floorplan-top test-flat-timing \
+        test-placement
 
 checks: check-scan-shift check-reset-x check-vt check-floorplan-top
 
@@ -128,7 +129,7 @@ define expect_failure
 	fi
 endef
 
-test-checks: test-scan-shift test-reset-x test-vt test-floorplan-top test-flat-timing
+test-checks: test-scan-shift test-reset-x test-vt test-floorplan-top test-flat-timing test-placement
 
 test-scan-shift: $(CELL_MODELS)
 	@mkdir -p $(CASES_DIR)
@@ -166,10 +167,29 @@ test-floorplan-top:
 	  REGFILE_DB=$(CASES_DIR)/channel_13um.odb > $(CASES_DIR)/channel_13um.log 2>&1
 	$(call expect_failure,$(CASES_DIR)/channel_13um.log,FAIL  channels: u_quadrant_0 to 1 is 13.000 um)
 
-# The quadrant's SPEF loses all but its first 1,999 nets
+# The quadrant's SPEF loses all but its first 1,999 nets at FF, and the
+# top's SDC gets one core_clk period of hold uncertainty at SS
 test-flat-timing:
 	@mkdir -p $(CASES_DIR)/flat
 	awk -f tests/cases/spef_cut.awk $(call flat_spef,quadrant,fast) > $(CASES_DIR)/flat/quadrant_cut.spef
 	$(CHECK_MAKE) flat-timing-func-fast FLAT=$(CASES_DIR)/flat \
 	  FLAT_QUADRANT_SPEF_FAST=$(CASES_DIR)/flat/quadrant_cut.spef > $(CASES_DIR)/flat_spef_cut.log 2>&1
 	$(call expect_failure,$(CASES_DIR)/flat/timing/func-fast/summary.rpt,unannotated drivers)
+	$(CHECK_MAKE) flat-timing-func-slow FLAT=$(CASES_DIR)/flat \
+	  FLAT_TOP_SDC=tests/cases/hold_full_period.sdc > $(CASES_DIR)/flat_hold_full_period.log 2>&1
+	$(call expect_failure,$(CASES_DIR)/flat/timing/func-slow/summary.rpt,hold slack -)
+
+# The placement stage's constraint checks on damaged copies of the
+# quadrant's SDC: one output left without a delay, and a load on a port
+# name that matches nothing
+PLACEMENT_CASES   := undelayed port_misnamed
+
+test-placement:
+	@mkdir -p $(CASES_DIR)
+	for case in $(PLACEMENT_CASES); do \
+	  sed -f tests/cases/sdc_$$case.sed $(QUADRANT_SDC) > $(CASES_DIR)/sdc_$$case.sdc; \
+	  BUILD_DIR=$(QUADRANT) SDC_FILE=$(CASES_DIR)/sdc_$$case.sdc VT_FLAVOURS="$(VT_FLAVOURS)" \
+	    $(CHECK_OPENROAD) tests/cases/constraint_check.tcl > $(CASES_DIR)/sdc_$$case.log 2>&1 || true; \
+	done
+	$(call expect_failure,$(CASES_DIR)/sdc_undelayed.log,unconstrained endpoints: 1)
+	@grep -E "$(NOT_FOUND)" $(CASES_DIR)/sdc_port_misnamed.log

@@ -91,9 +91,10 @@ scan-regfile: power-regfile
 # The picture is drawn without a display and kept small for the record
 place-regfile: scan-regfile
 	$(call stage,$(REGFILE)/5_place.odb,$(REGFILE)/4_scan.odb flow/scripts/top_place.tcl \
-	  flow/scripts/timing.tcl $(REGFILE_SDC) $(TOP_TCL), \
+	  flow/scripts/check_constraints.tcl flow/scripts/timing.tcl $(REGFILE_SDC) $(TOP_TCL), \
 	  QT_QPA_PLATFORM=offscreen PLACE_IMAGE=$(TOP_IMAGE) $(TOP_RUN) flow/scripts/top_place.tcl \
 	  2>&1 | tee $(REGFILE)/5_place.log && \
+	  { ! grep -E "$(NOT_FOUND)" $(REGFILE)/5_place.log || exit 1; } && \
 	  convert $(TOP_IMAGE) -resize 800x -colors 64 PNG8:$(TOP_IMAGE))
 
 # ------------------------------------------------------------ clock tree, routing and GDS

@@ -64,8 +64,8 @@ proc step {name} {
 
 # Corner, mode and clocks
 switch $corner {
-  slow    { set process SS; set delay max; set check setup }
-  fast    { set process FF; set delay min; set check hold }
+  slow    { set process SS }
+  fast    { set process FF }
   default { fail "corner $corner is neither slow nor fast"; finish }
 }
 if {$mode ni {func shift}} {
@@ -77,7 +77,7 @@ if {$clocks ni {ideal propagated}} {
   finish
 }
 
-note "Flat timing, mode $mode, corner $corner ($process Liberty, $check), $clocks clocks"
+note "Flat timing, mode $mode, corner $corner ($process Liberty, setup and hold), $clocks clocks"
 
 # Design files and Liberty
 set design [list \
@@ -98,7 +98,7 @@ foreach flavour {LVT RVT SLVT} {
 lappend libraries $library_dir/fakeregfile_128x64.lib
 
 foreach {name file} $design {
-  note "%-36s %s" [string totitle $name 0 0] $file
+  note "%-40s %s" [string totitle $name 0 0] $file
   if {$file eq "" || ![file readable $file]} {
     fail "no $name[expr {$file eq "" ? "" : " at $file"}]"
   }
@@ -148,7 +148,7 @@ foreach instance [get_cells -hierarchical *] {
     lappend black_boxes [get_full_name $instance]
   }
 }
-note "%-36s %8d" "Black boxes with pins" [llength $black_boxes]
+note "%-40s %8d" "Black boxes with pins" [llength $black_boxes]
 foreach name [lrange $black_boxes 0 9] {
   note "  %s" $name
 }
@@ -214,14 +214,14 @@ foreach quadrant $quadrants {
     }
   }
 }
-note "%-36s %8d" "Open or undriven nets and pins" [llength $broken]
+note "%-40s %8d" "Open or undriven nets and pins" [llength $broken]
 foreach name [lrange $broken 0 9] {
   note "  %s" $name
 }
 if {[llength $broken]} {
   fail "[llength $broken] open or undriven nets and pins"
 }
-note "%-36s %8d" "Unused quadrant pins" [llength $unused]
+note "%-40s %8d" "Unused quadrant pins" [llength $unused]
 
 set listing [open $reports/connectivity.rpt w]
 puts $listing "Open or undriven\n  [join $broken "\n  "]\nUnused\n  [join $unused "\n  "]"
@@ -257,16 +257,6 @@ if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
-# would leave every gated register unclocked in shift mode. The shift
-# enable is then held at the scan flip-flops' own SE pins instead.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_enable]
-  set_case_analysis 1 [get_pins -hierarchical */SE -filter "direction == input"]
-  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-    unset_case_analysis [get_pins [get_full_name $gate]/SE]
-  }
-}
 write_sdc -digits 4 $reports/constraints.sdc
 step "Constraints read"
 
@@ -300,7 +290,7 @@ foreach {cell type margin} [list "" cell_delay 0.05 "" net_delay 0.05 $macro cel
   if {$cell ne ""} {
     set name [lindex [split $cell /] 0]
   }
-  note "%-36s %8.3f %8.3f" "Derate $name" $early $late
+  note "%-40s %8.3f %8.3f" "Derate $name" $early $late
   if {$early > 1.0 - $margin + 1e-6 || $late < 1.0 + $margin - 1e-6} {
     fail "$name derate under [expr {round(100 * $margin)}]%"
   }
@@ -309,7 +299,7 @@ foreach clock [all_clocks] {
   set clock [get_name $clock]
   foreach side {setup hold} {
     set value [expr {[dict exists $uncertainty $clock,$side] ? [dict get $uncertainty $clock,$side] : 0}]
-    note "%-36s %8.1f ps" "Uncertainty $clock $side" $value
+    note "%-40s %8.1f ps" "Uncertainty $clock $side" $value
     if {$value <= 0} {
       fail "no $side uncertainty on $clock"
     }
@@ -317,21 +307,29 @@ foreach clock [all_clocks] {
 }
 
 # ------------------------------------------------------------ timing
+# Setup and hold are both checked at either corner. The core clock is
+# specified at SS with hold at FF as well, so the assembly must also
+# meet hold at SS and setup at FF.
+set checks {setup max hold min}
 
-set slack [worst_slack -$delay]
-set total [total_negative_slack -$delay]
-note "%-36s %8.1f ps" "Worst $check slack" $slack
-note "%-36s %8.1f ps" "Total negative $check slack" $total
-if {$slack < 0} {
-  fail "$check slack [format %.1f $slack] ps"
+foreach {check delay} $checks {
+  set slack [worst_slack -$delay]
+  set total [total_negative_slack -$delay]
+  note "%-40s %8.1f ps" "Worst $check slack" $slack
+  note "%-40s %8.1f ps" "Total negative $check slack" $total
+  if {$slack < 0} {
+    fail "$check slack [format %.1f $slack] ps"
+  }
 }
 step "Timing updated"
 
 # Worst and failing paths
-report_checks -path_delay $delay -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $reports/${check}_paths.rpt
-report_checks -path_delay $delay -group_path_count 2000 -endpoint_path_count 1 \
-  -slack_max 0 -format end -digits 1 > $reports/${check}_failing.rpt
+foreach {check delay} $checks {
+  report_checks -path_delay $delay -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $reports/${check}_paths.rpt
+  report_checks -path_delay $delay -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max 0 -format end -digits 1 > $reports/${check}_failing.rpt
+}
 
 # ------------------------------------------------------------ constrained
 
@@ -356,7 +354,7 @@ foreach {name flags} $checked {
       incr count
     }
   }
-  note "%-36s %8d" "Check [string map {_ " "} $name]" $count
+  note "%-40s %8d" "Check [string map {_ " "} $name]" $count
   if {$count} {
     fail "$count [string map {_ " "} $name]"
   }
@@ -406,7 +404,7 @@ while {[gets $annotated line] >= 0} {
   }
 }
 close $annotated
-note "%-36s %8d (limit %d, %d excused)" "Unannotated drivers" [llength $counted] $annotation_limit $excused
+note "%-40s %8d (limit %d, %d excused)" "Unannotated drivers" [llength $counted] $annotation_limit $excused
 foreach name [lrange $counted 0 9] {
   note "  %s" $name
 }
@@ -454,23 +452,26 @@ set legs [list \
   "ready to top"        [list -through $ready] \
   "release to quadrant" [list -through $release] \
   "ready to quadrant"   [list -through $ready -through $dispatch]]
-foreach {name arguments} $legs {
-  set path [worst_path $delay {*}$arguments]
-  if {![llength $path]} {
-    note "%-36s %8s" "Release loop, $name" none
-    continue
+foreach {check delay} $checks {
+  foreach {name arguments} $legs {
+    set path [worst_path $delay {*}$arguments]
+    if {![llength $path]} {
+      note "%-40s %8s" "Release loop $check, $name" none
+      continue
+    }
+    lassign $path slack from to
+    note "%-40s %8.1f ps  %s -> %s" "Release loop $check, $name" $slack $from $to
+    if {$slack < 0} {
+      fail "release loop $name $check [format %.1f $slack] ps"
+    }
   }
-  lassign $path slack from to
-  note "%-36s %8.1f ps  %s -> %s" "Release loop, $name" $slack $from $to
-  if {$slack < 0} {
-    fail "release loop $name [format %.1f $slack] ps"
-  }
+
+  # Loop paths in full
+  report_checks -path_delay $delay -through $ready -fields {slew cap fanout} -digits 1 \
+    > $reports/release_loop_$check.rpt
+  report_checks -path_delay $delay -through $release -fields {slew cap fanout} -digits 1 \
+    >> $reports/release_loop_$check.rpt
 }
-# Loop paths in full
-report_checks -path_delay $delay -through $ready -fields {slew cap fanout} -digits 1 \
-  > $reports/release_loop.rpt
-report_checks -path_delay $delay -through $release -fields {slew cap fanout} -digits 1 \
-  >> $reports/release_loop.rpt
 step "Release loop reported"
 
 # ------------------------------------------------------------ boundary groups
@@ -519,20 +520,23 @@ foreach pin [quadrant_pins *] {
 }
 
 # Worst path and failing endpoints of each group
-note [format "%-18s %-4s %6s %10s %8s  %s" "Boundary group" "Dir" "Pins" "Slack (ps)" "Failing" "Worst path"]
-foreach {name direction patterns} $groups {
-  set pins [quadrant_pins $patterns]
-  set path [worst_path $delay -through $pins]
-  if {![llength $path]} {
-    note [format "%-18s %-4s %6d %10s" $name $direction [llength $pins] "none"]
-    continue
-  }
-  lassign $path slack from to
-  set failing [llength [find_timing_paths -path_delay $delay -through $pins -slack_max 0 \
-                          -group_path_count 100000 -endpoint_path_count 1]]
-  note [format "%-18s %-4s %6d %10.1f %8d  %s -> %s" $name $direction [llength $pins] $slack $failing $from $to]
-  if {$slack < 0} {
-    fail "boundary $name [format %.1f $slack] ps"
+note [format "%-18s %-4s %-5s %6s %10s %8s  %s" "Boundary group" "Dir" "Check" "Pins" "Slack (ps)" "Failing" "Worst path"]
+foreach {check delay} $checks {
+  foreach {name direction patterns} $groups {
+    set pins [quadrant_pins $patterns]
+    set path [worst_path $delay -through $pins]
+    if {![llength $path]} {
+      note [format "%-18s %-4s %-5s %6d %10s" $name $direction $check [llength $pins] "none"]
+      continue
+    }
+    lassign $path slack from to
+    set failing [llength [find_timing_paths -path_delay $delay -through $pins -slack_max 0 \
+                            -group_path_count 100000 -endpoint_path_count 1]]
+    note [format "%-18s %-4s %-5s %6d %10.1f %8d  %s -> %s" \
+            $name $direction $check [llength $pins] $slack $failing $from $to]
+    if {$slack < 0} {
+      fail "boundary $name $check [format %.1f $slack] ps"
+    }
   }
 }
 step "Boundary groups reported"

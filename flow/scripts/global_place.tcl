@@ -17,10 +17,7 @@ global_connect
 
 # ------------------------------------------------------------ gate checks
 # The run stops on an unconstrained endpoint or an unconnected supply pin.
-sta::with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
-if {[regexp {There are (\d+) unconstrained endpoints} $unconstrained -> count]} {
-  error "$count unconstrained endpoints"
-}
+source flow/scripts/check_constraints.tcl
 
 set floating 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -23,6 +23,8 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set base_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*}
 set_dont_use *_ASAP7_75t_SL
 
+source flow/scripts/check_constraints.tcl
+
 # ------------------------------------------------------------ buffers
 # Synthesis buffers go, repair rebuilds what the placed nets need. Every
 # port that switches gets a buffer of its own, the feedthroughs too.
