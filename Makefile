@@ -194,3 +194,4 @@ signoff: gds-quadrant final-regfile
 include flow/regfile.mk
 include flow/checks.mk
 include flow/flat.mk
+include flow/handoff.mk

@@ -38,7 +38,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 # ---------------------------------------------------------------- drivers and loads
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without drivers, because
+# write_timing_model would count a driver's delay into every arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ---------------------------------------------------------------- core_clk ports

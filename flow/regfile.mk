@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# regfile.mk              Top-level stages and quadrant views
+# regfile.mk              Top-level stages and the views of both levels
 # ----------------------------------------------------------------------
 
 TOP_THREADS     ?= 4
@@ -31,9 +31,9 @@ $(1)-ss $(1)-tt $(1)-ff: $(1)-%:
 	  VIEW=$$* $$(call view_run,$(2),$(3),$(4)) 2>&1 | tee $(2)/quadrant_$$*.log)
 endef
 
-VIEW_SCRIPTS    := flow/scripts/quadrant_views.tcl flow/scripts/timing.tcl $(QUADRANT_SDC)
+VIEW_SCRIPTS    := flow/scripts/views.tcl flow/scripts/timing.tcl $(QUADRANT_SDC)
 view_run         = VIEW_SOURCE=$(2) VIEW_DIR=$(1) $(if $(3),VIEW_SPEF=$(3)) \
-                   SDC_FILE=$(QUADRANT_SDC) $(TOP_OPENROAD) flow/scripts/quadrant_views.tcl
+                   SDC_FILE=$(QUADRANT_SDC) $(TOP_OPENROAD) flow/scripts/views.tcl
 
 QUADRANT_VIEWS  := $(QUADRANT)/views
 EARLY_VIEWS     := $(QUADRANT)/views_early
@@ -154,3 +154,28 @@ final-regfile: route-regfile views-quadrant $(QUADRANT_GDS)
 
 $(QUADRANT_GDS):
 	@echo "No quadrant GDS at $@: route and stream the quadrant first"; exit 1
+
+# ------------------------------------------------------------ top views
+# The top's views come from its final database and SPEF, with every
+# quadrant timed by the quadrant's final view of the same corner. The
+# database holds the quadrant abstract that the top was laid out with.
+REGFILE_VIEWS   := $(REGFILE)/views
+TOP_VIEW_INPUTS := $(REGFILE)/final.odb $(REGFILE)/final.spef flow/scripts/views.tcl flow/scripts/timing.tcl \
+                   $(REGFILE_SDC)
+TOP_VIEW_RUN    := VIEW_SOURCE=$(REGFILE)/final.odb VIEW_SPEF=$(REGFILE)/final.spef VIEW_DIR=$(REGFILE_VIEWS) \
+                   QUADRANT_VIEWS=$(QUADRANT_VIEWS) SDC_FILE=$(REGFILE_SDC) VT_FLAVOURS="$(TOP_VT)" \
+                   $(TOP_OPENROAD) flow/scripts/views.tcl
+
+.PHONY: views-regfile view-regfile-lef view-regfile-ss view-regfile-tt view-regfile-ff
+
+views-regfile: view-regfile-lef view-regfile-ss view-regfile-tt view-regfile-ff
+
+view-regfile-lef view-regfile-ss view-regfile-tt view-regfile-ff: final-regfile
+
+view-regfile-lef:
+	$(call stage,$(REGFILE_VIEWS)/regfile.lef,$(TOP_VIEW_INPUTS), \
+	  VIEW=lef $(TOP_VIEW_RUN) 2>&1 | tee $(REGFILE_VIEWS)/regfile_lef.log)
+
+view-regfile-ss view-regfile-tt view-regfile-ff: view-regfile-%:
+	$(call stage,$(REGFILE_VIEWS)/regfile_$*.lib,$(TOP_VIEW_INPUTS) $(QUADRANT_VIEWS)/quadrant_$*.lib, \
+	  VIEW=$* $(TOP_VIEW_RUN) 2>&1 | tee $(REGFILE_VIEWS)/regfile_$*.log)

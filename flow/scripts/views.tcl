@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# quadrant_views.tcl      Quadrant abstract and timing views
+# views.tcl               Abstract and timing views of either level
 # ----------------------------------------------------------------------
 
 set source_db $::env(VIEW_SOURCE)
@@ -9,53 +9,56 @@ file mkdir $views_dir
 
 # ------------------------------------------------------------ abstract
 # The abstract is written with every occupied layer obstructed, because
-# the placed database holds no signal wires yet. Its M6 obstruction is
-# then redrawn over the quadrant's own tracks alone, which leaves every
-# third track (0.144 um above the origin, every 0.192 um) free for the
-# top.
+# the placed database holds no signal wires yet.
 if {$view eq "lef"} {
   read_db $source_db
-  set raw $views_dir/quadrant_bloated.lef
+  set block  [ord::get_db_block]
+  set design [$block getName]
+  set raw $views_dir/${design}_bloated.lef
   write_abstract_lef -bloat_occupied_layers $raw
 
-  set block [ord::get_db_block]
+  # The quadrant's M6 obstruction is redrawn over its own tracks alone,
+  # which leaves every third track (0.144 um above the origin, every
+  # 0.192 um) free for the top. The top's abstract keeps it whole.
+  set redraw_m6 [expr {$design eq "quadrant"}]
   set die   [$block getDieArea]
-
-  # A period that carries supply straps is obstructed only beyond them.
-  set straps {}
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getName] eq "M6"} {
-          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set bands {}
+  if {$redraw_m6} {
+    # A period that carries supply straps is obstructed only beyond them.
+    set straps {}
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] eq "M6"} {
+            lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
         }
       }
     }
-  }
 
-  # Each quadrant track gets its own rectangle of wire width, so that a
-  # top wire on a reserved track needs only the minimum spacing to it.
-  set period 192
-  set tracks {16 80}
-  set half   16
-  set gap    96
-  set bands {}
-  for {set base 0} {$base < [$die yMax]} {incr base $period} {
-    foreach track $tracks {
-      set low  [expr {$base + $track - $half}]
-      set high [expr {$base + $track + $half}]
-      set spans [list [list 0 [$die xMax]]]
-      foreach strap $straps {
-        lassign $strap x0 y0 x1 y1
-        if {$y1 > $low && $y0 < $high} {
-          set spans [list [list 0 [expr {$x0 - $gap}]] [list [expr {$x1 + $gap}] [$die xMax]]]
+    # Each quadrant track gets its own rectangle of wire width, so that a
+    # top wire on a reserved track needs only the minimum spacing to it.
+    set period 192
+    set tracks {16 80}
+    set half   16
+    set gap    96
+    for {set base 0} {$base < [$die yMax]} {incr base $period} {
+      foreach track $tracks {
+        set low  [expr {$base + $track - $half}]
+        set high [expr {$base + $track + $half}]
+        set spans [list [list 0 [$die xMax]]]
+        foreach strap $straps {
+          lassign $strap x0 y0 x1 y1
+          if {$y1 > $low && $y0 < $high} {
+            set spans [list [list 0 [expr {$x0 - $gap}]] [list [expr {$x1 + $gap}] [$die xMax]]]
+          }
         }
-      }
-      foreach span $spans {
-        lassign $span x0 x1
-        if {$x1 > $x0} {
-          lappend bands [format "      RECT %.3f %.3f %.3f %.3f ;" \
-            [expr {$x0 / 1000.0}] [expr {$low / 1000.0}] [expr {$x1 / 1000.0}] [expr {$high / 1000.0}]]
+        foreach span $spans {
+          lassign $span x0 x1
+          if {$x1 > $x0} {
+            lappend bands [format "      RECT %.3f %.3f %.3f %.3f ;" \
+              [expr {$x0 / 1000.0}] [expr {$low / 1000.0}] [expr {$x1 / 1000.0}] [expr {$high / 1000.0}]]
+          }
         }
       }
     }
@@ -71,7 +74,7 @@ if {$view eq "lef"} {
   # the ECO's RVT cells made the final abstract differ from the one that
   # top run 10 was laid out with.
   set tech [ord::get_db_tech]
-  set output [open $views_dir/quadrant.lef w]
+  set output [open $views_dir/$design.lef w]
   set in_obs  0
   set skip    0
   set m6_obs  0
@@ -85,7 +88,7 @@ if {$view eq "lef"} {
       set skip 0
     }
     if {$in_obs && [regexp {^LAYER\s+(\S+)} $words -> layer]} {
-      if {$layer eq "M6"} {
+      if {$redraw_m6 && $layer eq "M6"} {
         puts $output $line
         puts $output [join $bands "\n"]
         set skip 1
@@ -109,10 +112,12 @@ if {$view eq "lef"} {
     }
   }
   close $output
-  if {$m6_obs != 1} {
-    error "abstract has $m6_obs M6 obstructions, one expected"
+  if {$redraw_m6} {
+    if {$m6_obs != 1} {
+      error "abstract has $m6_obs M6 obstructions, one expected"
+    }
+    puts [format "M6 obstruction: %d rectangles, reserved tracks free" [llength $bands]]
   }
-  puts [format "M6 obstruction: %d rectangles, reserved tracks free" [llength $bands]]
   puts "Obstructions left out: [join [lsort $dropped] {, }]"
   exit
 }
@@ -132,18 +137,25 @@ foreach flavour $::env(VT_FLAVOURS) {
 }
 read_liberty $library_dir/fakeregfile_128x64.lib
 
+# The top times each quadrant by the quadrant's view of the same corner
+if {[info exists ::env(QUADRANT_VIEWS)]} {
+  read_liberty $::env(QUADRANT_VIEWS)/quadrant_$view.lib
+}
+
 read_db $source_db
+set design [[ord::get_db_block] getName]
 
 # ------------------------------------------------------------ constraints
 # The ports are left undriven, or a driver's delay would be counted into
-# every arc. The derates are the top's to apply, not the view's.
+# every arc. The derates are for the level above to apply, not the view.
 set ::env(TIMING_VIEW) 1
 source flow/scripts/timing.tcl
 unset_timing_derate
 
-# A quadrant with a clock tree is timed with it, or the views leave out
-# its insertion delay (some 280 ps) and the top's tree comes out short.
-# The tree is found in the database, by the nets that the builder names.
+# A level with a clock tree is timed with it, or the views leave out its
+# insertion delay (some 280 ps in the quadrant) and the level above gets
+# a short tree. The tree is found in the database, by the nets that the
+# builder names.
 set clock_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if {[string match clknet_* [$net getName]]} {
@@ -160,7 +172,16 @@ if {[info exists ::env(VIEW_SPEF)] || $clock_nets > 0} {
   puts "No clock tree, clocks ideal"
 }
 
-# Extracted wires for a routed quadrant, estimates before
+# A timing model holds arcs against clock ports alone, so the top's AXI
+# clock, generated at its clock gate, would leave the AXI ports without
+# any. The generated clock is removed, and core_clk reaches the AXI
+# registers through the gate.
+if {[llength [get_clocks -quiet axi_clk]] > 0} {
+  delete_generated_clock [get_clocks axi_clk]
+  puts "AXI registers timed on core_clk through their gate"
+}
+
+# Extracted wires for a routed level, estimates before
 if {[info exists ::env(VIEW_SPEF)]} {
   read_spef $::env(VIEW_SPEF)
 } else {
@@ -169,21 +190,20 @@ if {[info exists ::env(VIEW_SPEF)]} {
 
 # ------------------------------------------------------------ timing model
 write_timing_model \
-  -library_name quadrant_$view \
-  -cell_name    quadrant \
-  $views_dir/quadrant_$view.lib
+  -library_name ${design}_$view \
+  -cell_name    $design \
+  $views_dir/${design}_$view.lib
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ------------------------------------------------------------ power
-# Cell power at the default activity, which the top's drop analysis
-# counts for each quadrant beside its macros' own figure.
+# Cell power at the default activity. The top's drop analysis counts the
+# quadrant's for each instance beside its macros' own figure.
 report_power
 set power [sta::design_power [sta::cmd_scene]]
 set cell_power [expr {[lindex $power 3] - [lindex $power 19]}]
-set output [open $views_dir/quadrant_${view}_power.txt w]
+set output [open $views_dir/${design}_${view}_power.txt w]
 puts $output [format %.6e $cell_power]
 close $output
-puts [format "Quadrant cell power %.2f mW" [expr {1e3 * $cell_power}]]
-
+puts [format "Cell power of %s %.2f mW" $design [expr {1e3 * $cell_power}]]

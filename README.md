@@ -102,7 +102,7 @@ specifiers), each with its reason.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification (`plan.rst`), interface and register map (`interface.rst`), review table (`design_review.rst`) |
+| `doc/` | Specification (`plan.rst`), interface and register map (`interface.rst`), review table (`design_review.rst`), integration notes (`integration.rst`) |
 | `rtl/` | SystemVerilog, one module per file; SRAMs and clock gates behind wrappers |
 | `model/` | Reference model used by the testbench |
 | `tb/` | Self-checking top-level testbench, the SRAM macro model, and the scan shift and four-state reset benches |
@@ -145,6 +145,7 @@ checks the floorplan and scan rules. Other targets:
 | `make checks` | Scan shift simulation, four-state reset simulation, Vt mix and the top's floorplan figures |
 | `make flat-timing`, `make flat-bench` | Timing across both levels with each quadrant's SPEF at its instance path, and the bench on the flat netlist |
 | `make signoff` | Every level to GDS, then `signoff run` at both levels and all the checks above |
+| `make views-regfile`, `make handoff` | The top's abstract and timing views, then the views, netlists, parasitics, GDS, SDCs, pin order, port budgets and macro power of both levels in `build/handoff/<level>/`, as described in `doc/integration.rst` |
 
 `make test-checks` shows each of the project's own checks failing on a
 damaged input kept in `tests/cases/`.
