@@ -88,3 +88,53 @@ The detailed route did not finish, so the ECO was not adopted:
 
 Setup, slew, routing, DRC and LVS after the change were therefore not
 measured.
+
+6. Rebuilt by make, and signed off with the new shift constraints
+==================================================================
+
+Run 20 was rebuilt from the committed files by ``make views-quadrant``
+on a new machine, after the placement stage's constraint checks were
+widened (one unconstrained endpoint, and every timer warning that an
+object is not found). Placement met +1.8 ps, and the detailed route
+repeated run 20's seventeen passes violation for violation, ending at 0.
+The GDS, views and sign-off figures below are those of this rebuild.
+
+The shift SDC now holds the scan flip-flops' SE pins high in place of
+the ``scan_enable`` port. The effect was measured by a short OpenSTA
+script on the final database and SPEF at the fast corner, once with the
+earlier SDC and once with the new one, and the same script ran on the
+top's placed database (top run 17) for the AXI slave and the uniform
+macros.
+
+==========================================  ==============  ==============
+Endpoints timed for hold in shift mode      Earlier SDC     New SDC
+==========================================  ==============  ==============
+Quadrant bank macro inputs                  0 of 2,336      2,304 of 2,336
+Top AXI slave scan inputs                   0 of 95         95 of 95
+Top uniform macro inputs                    0 of 584        576 of 584
+==========================================  ==============  ==============
+
+The macro inputs left are the clock pins themselves. Sign-off's shift
+mode now checks 12,788 hold endpoints in the quadrant against 12,756 in
+the functional mode.
+
+``signoff run signoff/quadrant.toml --record`` read SIGNOFF OPEN with 25
+groups passed, the outline goals among them. The shift mode added no
+miss of its own: its hold at FF fails on the same eight endpoints as the
+functional mode.
+
+::
+
+    fail setup/func/SS: -0.11826 ns, uniform_collector[0] to
+         g_collector[1].u_collector.slot[620]; 879 of 12756 endpoints miss
+    fail setup/func/FF: -0.043348 ns, g_bank[3].g_pair[1].u_sram.u_macro/rdata_out[24]
+         to g_collector[1].u_collector.slot[88]; 9 of 12756 endpoints miss
+    fail hold/shift/FF: -0.010654 ns, u_load_queue.entry_data[917] to
+         u_load_queue.head_data[127]/SI; 8 of 12788 endpoints miss
+    pass setup/shift/SS: 4.2189 ns, scan_enable to
+         g_bank[0].g_pair[2].u_sram.u_write_gate.u_icg/SE
+    fail port_skew/func/FF/core_clk: 0.066995 ns (at most 0.04715)
+
+The pending rows are now keyed to these items. Setup at FF (-43.3 ps)
+and port skew at FF (67.0 ps) were misses before too, covered by rows
+that named whole checks.

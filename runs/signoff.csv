@@ -13,7 +13,7 @@ quadrant,period_ns,0.943
 quadrant,power_mw,108.886
 quadrant,setup_slack_ns,-0.118264
 quadrant,synth_cells,35413
-quadrant,timed_endpoints,27440
+quadrant,timed_endpoints,27472
 quadrant,wire_length_um,615168
 regfile,bench_cycles,2792
 regfile,bench_dispatch_rate_pct,100
