@@ -92,6 +92,8 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Hold        Overflow   D
        passes (l)
 20     ECO by Vt swaps,        -118.3      -27.2        -10.7       0 (i)      0       57%
        finished by make (k)
+20     rebuilt by make, ECO    -118.3      -27.2        -10.7       0 (i)      0       57%
+       by Vt swaps (m)
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
 (a) Ten rounds, with 5% of M3 and M5 held back. (b) On the global
@@ -120,7 +122,9 @@ finish stage's extraction of the route, without the ECO; the route ran
 at eleven threads outside ``make``. (k) Sign-off figures; ``make``
 took the route of the row above as its route stage, since its input and
 command were the same. (l) Run 19's flow with the macro rails'
-VIA45 landing redrawn 72 nm tall, built by ``make``.
+VIA45 landing redrawn 72 nm tall, built by ``make``. (m) Run 20 built
+again by make on a new machine, its route the same pass for pass,
+signed off with the shift SDC that holds the scan flip-flops' enables.
 
 Runs 1 and 2 report global placement. Run 6 tried exclusive fences and
 was not carried on. Runs 11 to 15 try other floorplans on run 10's
@@ -254,6 +258,10 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Drop        Overflow   D
 16     detailed route, eight   -864.3 (b)  -89.8 (b)    not run     0          75      not read
        passes, finished
 16     sign-off                -864.3      -89.7        2.07%       0          75      not read
+17     detailed placement (q)  -100.0      -0.254       not read    not run    -       not read
+17     clock tree              -222.3      -22.74       not run     -          -       not read
+17     global route, two       -291.5 (a)  -71.28 (a)   not run     0          -       not read
+       repair rounds
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
 (a) On the router's wires, with both corners loaded, for run 4 before
@@ -289,7 +297,9 @@ global placement, on quadrant run 18's final views. (n) Run 14 without
 the held registers, on quadrant run 18's final views. (o) Run 15b built
 by make from synthesis on quadrant run 19's final views. (p) Run 15's
 netlist and floorplan built by make on quadrant run 20's final views; its
-global route ended without overflow after 33 rounds.
+global route ended without overflow after 33 rounds. (q) Built by make
+from synthesis on a new machine, on quadrant run 20 rebuilt there; its
+global route ended without overflow after 25 rounds.
 
 Run 4 takes its quadrant views from the routed quadrant, timed with its 
 tree. Its hold after the tree was -92.0 ps at FF. The records are listed
@@ -323,7 +333,10 @@ Record                         Subject
                                taken out, nets across quadrant 2
 ``regfile_run_16.rst``         Run 16: the full pass on quadrant run 20,
                                the global route without overflow
+``regfile_run_17.rst``         Run 17: rebuilt by make on a new machine,
+                               the hold reported before the global route
+                               stage's cut
 =============================  ===============================================
 
-``regfile_5_place.png`` shows the placed top of run 16: quadrants in
+``regfile_5_place.png`` shows the placed top of run 17: quadrants in
 pink, uniform macros in green and the top's cells in grey.

@@ -44,11 +44,14 @@ quadrant's multiplexer across the die. A Yosys equivalence run proved
 the new module equal to the old one.
 
 Quadrant run 20 (`runs/quadrant_run_20.rst`) is built by `make` from
-synthesis to GDS and views. Its `signoff run` finds no routing, DRC or
-LVS error. Setup (-118.3 ps at SS), hold (-10.7 ps at FF on eight
-endpoints), port skew (79.6 ps) and slew (241 pins) stay open. An ECO
-of Vt swaps alone is the flow's last stage, because ECOs that add cells
-either detoured rerouted nets (run 17) or did not route clean (run 20).
+synthesis to GDS and views, and a rebuild on a new machine repeated it
+stage for stage. Its `signoff run` reads SIGNOFF OPEN. It finds no
+routing, DRC or LVS error, and the outline meets its goals. Setup
+(-118.3 ps at SS, -43.3 ps at FF), hold (-10.7 ps at FF on eight
+endpoints, in both modes), port skew (79.6 ps) and slew (241 pins) stay
+open. An ECO of Vt swaps alone is the flow's last stage, because ECOs
+that add cells either detoured rerouted nets (run 17) or did not route
+clean (run 20).
 
 Top run 16 (`runs/regfile_run_16.rst`) is built by `make` on quadrant
 run 20's views, carried to GDS and signed off. Its global route is the
