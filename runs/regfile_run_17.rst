@@ -64,3 +64,45 @@ stage's reports after the cut read +1.6 ps, while the global route
 stage prints its first three lines before the cut. Its hold repair
 began at -71.6 ps on ``u_issue`` registers. Sign-off, one corner a
 session, does not see these paths.
+
+3. Detailed route and finish
+============================
+
+The detailed route ran its eight passes in 44 min at twelve threads and
+peaked at 24.9 GB. Its passes read:
+
+::
+
+    pass      0     1     2    3    4    5    6    7
+          22071  5558  4684  463  212  158  135  140
+
+It ended at 140 violations (run 16: 75), 62 of them shorts, 35 of
+those on M3 and 17 on M2. The routed wire is 712,574 um. On the finish
+stage's extraction, setup at SS reads -307.5 ps (run 16: -864.3 ps).
+Its hold at FF of -332.8 ps comes from the same session with both
+corners loaded, so it holds the core-to-AXI scan hops of section 2.
+
+4. Flat timing
+==============
+
+``make flat-timing`` on run 17's and quadrant run 20's final netlists
+and SPEFs now checks setup and hold at both corners. Every driver is
+annotated. It fails in all four runs:
+
+==========  ==============  ==============  ====================================
+Run         Setup           Hold            Worst hold endpoint
+==========  ==============  ==============  ====================================
+func SS     -403.6 ps       -48.1 ps        ``u_quadrant_3`` ALU writeback data
+                                            register, from ``alu_wb_data``
+func FF     -149.4 ps       -72.0 ps        ``u_scoreboard.alu_register[0]/SI``
+shift SS    +2,879.7 ps     -48.9 ps        ALU writeback data in the quadrants
+shift FF    +4,332.5 ps     -72.0 ps        ``u_scoreboard.alu_register[0]/SI``
+==========  ==============  ==============  ====================================
+
+Hold at SS, checked for the first time, misses on 1,059 endpoints. Its
+first group is the scan hops from ``core_clk`` registers into the AXI
+slave (-27.3 ps at ``u_axi.request_wdata[21]/SI``), which both layout
+stages cut from hold repair because of the mixed-corner latency of
+section 2, so nothing in the flow repairs them. The release loop
+misses setup at SS by 75.1 ps (ready to top) and 162.9 ps (release to
+quadrant).
