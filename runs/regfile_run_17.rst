@@ -106,3 +106,39 @@ stages cut from hold repair because of the mixed-corner latency of
 section 2, so nothing in the flow repairs them. The release loop
 misses setup at SS by 75.1 ps (ready to top) and 162.9 ps (release to
 quadrant).
+
+5. Sign-off
+===========
+
+``signoff run signoff/regfile.toml --record`` ran on run 17 with the
+pending rows of run 16 in place. Those rows are now keyed to the items
+they name, so every miss of run 17 that run 16's rows did not name
+failed. The figures are given in the following table, and the pending
+rows were then rewritten to run 17's items and figures. The run was
+not repeated with the new rows.
+
+=================================  ===============  ===============
+Figure, sign-off                   Run 16           Run 17
+=================================  ===============  ===============
+Router violations                  75               140
+LVS shorts                         2                19
+Setup func SS                      -864.3 ps        -307.5 ps
+Endpoints missing setup, SS        819              537
+Setup func TT                      not recorded     -85.6 ps
+Hold func SS                       not recorded     -34.5 ps
+Hold func FF                       -222.5 ps        -71.8 ps
+Hold shift FF                      not recorded     -72.0 ps
+Port skew SS                       339.0 ps         195.1 ps
+Clock pin slew TT                  72.5 ps          179.0 ps
+Pins over the slew limit, SS       166              761
+Static drop, VDD                   2.07%            2.19%
+=================================  ===============  ===============
+
+Of the 130 router markers that sign-off lists, 112 lie in the south
+strip below quadrant 2's west edge (x 250 to 270 um), where the
+operand and ALU writeback ports of quadrant 2 meet the spine's. The
+worst hold endpoints are the scan inputs of ``u_scoreboard.alu_register``
+from ``scan_in`` ports. The worst clock pin slew is at
+``u_load.capture_mask[13]``, and the worst port register for skew is
+``u_scoreboard.alu_mask[6]`` at 946 ps against a mean of 751 ps at SS.
+The VDD drop peaks at ``clkbuf_4_15_0_core_clk_regs`` in the spine.

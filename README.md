@@ -20,8 +20,8 @@ crossbar). It holds 68 `fakeregfile_128x64` macros in all.
 The picture shows the routed quadrant of run 20 (`runs/README.rst`),
 drawn layers M2 to M6: the four macro columns in black and the wiring in
 grey and green. Its placement is in `runs/quadrant_place.png`, the placed
-top of run 16 in `runs/regfile_5_place.png`, and the top's routed GDS of
-run 16, with the quadrant merged, in `runs/regfile_route.png`.
+top of run 17 in `runs/regfile_5_place.png`, and the top's routed GDS of
+run 17, with the quadrant merged, in `runs/regfile_route.png`.
 
 ## Status
 
@@ -53,17 +53,18 @@ open. An ECO of Vt swaps alone is the flow's last stage, because ECOs
 that add cells either detoured rerouted nets (run 17) or did not route
 clean (run 20).
 
-Top run 16 (`runs/regfile_run_16.rst`) is built by `make` on quadrant
-run 20's views, carried to GDS and signed off. Its global route is the
-first on the one-hot select to end without overflow (33 rounds), but the
-last nets across quadrants 1 and 2 detour through M7, and setup falls
-to -864.3 ps at SS. Sign-off also reads -222.5 ps of hold and 339.0 ps
-of port skew at the load capture registers, whose clock leaf above
-quadrant 0 comes late, 75 router violations with 2 LVS shorts, and a
-VDD drop of 2.07% against the top's share of 2.0%. The deck finds no
-violation. Flat timing on the two final netlists reads -1,249.1 ps of
-setup and -221.2 ps of hold. The scan shift simulation passes on both
-levels and the flat bench with an operand latency of 5 cycles.
+Top run 17 (`runs/regfile_run_17.rst`) is built by `make` from
+synthesis on the rebuilt quadrant, carried to GDS and signed off. Its
+global route ends without overflow after 25 rounds with no detour
+through M7, and setup at SS reads -307.5 ps, where run 16 read
+-864.3 ps. Sign-off also reads hold misses in both modes at every
+corner, worst -72.0 ps at FF on scan inputs of the scoreboard, 140
+router violations with 19 LVS shorts, slew over the limit at 761 pins,
+and a VDD drop of 2.19% against the top's share of 2.0%. Flat timing on
+the two final netlists checks setup and hold at both corners and reads
+-403.6 ps of setup and -48.1 ps of hold at SS, and -72.0 ps of hold at
+FF. The scan shift simulation and the flat bench last ran on top run
+16, where both passed with an operand latency of 5 cycles.
 
 The targets and the figures measured so far are given below. Each figure
 names the run that produced it.
@@ -71,17 +72,17 @@ names the run that produced it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, quadrant | 1.06 GHz, WNS >= 0 | -118.3 ps signed off after the ECO of Vt swaps (879 of 12,756 endpoints, run 20); -89.5 ps in run 17 | `signoff run`, `runs/quadrant_run_20.rst`, runs 17 and 20 |
-| Core clock at SS, top | 1.06 GHz, WNS >= 0 | -864.3 ps signed off (819 of 11,023 endpoints, crossing nets detoured by the global route); flat -1,249.1 ps; -314.3 ps in run 12b | `signoff run`, `make flat-timing`, `runs/regfile_run_16.rst`, top run 16 |
-| Hold at FF | no violation | quadrant -10.7 ps signed off (run 20, 8 endpoints, most of them scan inputs), +2.2 ps in run 17; top -222.5 ps signed off (run 16, the load capture registers on a late clock leaf); flat -221.2 ps in func and -221.3 ps in shift mode (top run 16, quadrant run 20) | `signoff run`, `make flat-timing`, quadrant runs 17 and 20, top run 16 |
-| Routing | clean on M1 to M6, every third M6 track free | quadrant: no router violation, signed off (run 20; run 19: 12); top: global route without overflow after 33 rounds, 75 violations after a route capped at eight passes, signed off (run 16; run 12b: 129) | `signoff run`, `runs/quadrant_run_20.rst`, `runs/regfile_run_16.rst` |
-| Clock skew at the port registers | at most 47 ps | quadrant 79.6 ps at SS signed off (run 20, 24 of 4,878 port registers), 53.9 ps in run 17; top 339.0 ps (run 16, 18 of 426) | `signoff run`, quadrant runs 17 and 20, top run 16 |
+| Core clock at SS, top | 1.06 GHz, WNS >= 0 | -307.5 ps signed off (537 of 11,023 endpoints, quadrant 0's uniform load data into the load queue), -864.3 ps in run 16; flat -403.6 ps (top run 17, quadrant run 20) | `signoff run`, `make flat-timing`, `runs/regfile_run_17.rst`, top run 17 |
+| Hold at FF, and at SS | no violation | quadrant -10.7 ps at FF signed off in both modes (run 20, 8 endpoints, most of them scan inputs), met at SS; top -71.8 ps at FF and -34.5 ps at SS signed off in func, -72.0 and -43.8 ps in shift (run 17, scan inputs into the scoreboard, scan hops into the AXI slave); flat -72.0 ps at FF and -48.1 ps at SS in func, -72.0 and -48.9 ps in shift (top run 17, quadrant run 20) | `signoff run`, `make flat-timing`, quadrant run 20, top run 17 |
+| Routing | clean on M1 to M6, every third M6 track free | quadrant: no router violation, signed off (run 20; run 19: 12); top: global route without overflow after 25 rounds, 140 violations after a route capped at eight passes, signed off (run 17; run 16: 75) | `signoff run`, `runs/quadrant_run_20.rst`, `runs/regfile_run_17.rst` |
+| Clock skew at the port registers | at most 47 ps | quadrant 79.6 ps at SS signed off (run 20, 24 of 4,878 port registers), 53.9 ps in run 17; top 195.1 ps (run 17, 131 of 426), 339.0 ps in run 16 | `signoff run`, quadrant runs 17 and 20, top runs 16 and 17 |
 | AXI clock | 530 MHz, divided | constrained as a generated clock on the gate | `constraints/` |
 | Uncertainty | 28 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | SLVT share | at most 25% of cells | quadrant 5.02%, top 4.71%, flat 4.96% on final databases | `make check-vt`, quadrant run 20, top run 16 |
 | Starting utilization | 53% | quadrant 52.8% at the floorplan | `doc/plan.rst` section 9.5 |
 | Channels | at most 12 um | 12.000 um | `make check-floorplan-top` |
 | Static drop, quadrant share | 1.0% per rail | 0.58% worst rail signed off | `signoff run`, run 20 |
-| Static drop, top share | 2.0% per rail | 2.07% VDD (over), 1.32% VSS signed off; 1.76% VDD in run 12b | `signoff run`, top run 16 |
+| Static drop, top share | 2.0% per rail | 2.19% VDD (over) signed off, VSS met; 2.07% VDD in run 16 | `signoff run`, top run 17 |
 | Operand latency | at most 7 cycles | 5 cycles on RTL, and on the final netlists of both levels | bench `+test=workload`, `make flat-bench`, top run 16 and quadrant run 20 |
 | Dispatch rate, conflict-free | 100% | 100% | bench `+test=workload` |
 | Dispatch rate, merged reads | reported | 75.19% (three collectors) | bench `+test=workload` |
