@@ -100,11 +100,9 @@ Power                                    Left out
 =======================================  ==========================================================
 
 A timing model holds arcs against clock ports alone, and the top's AXI
-clock is generated inside it. The top's views therefore time the AXI
-registers on ``core_clk`` through their clock gate, and every arc of an
-``s_axi_`` port counts from a ``core_clk`` edge. Paths between these
-ports and the AXI master span two core periods, and the chip's
-constraints must give them so.
+clock is generated inside it, so the ``s_axi_`` ports other than
+``s_axi_phase`` have no arcs in the top's views. Their paths are timed
+from the netlist, SPEF and SDC of the top.
 
 The bank macro has a typical Liberty view alone, which serves every
 corner. The SS and FF views therefore carry typical macro delays on

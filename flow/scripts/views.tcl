@@ -172,15 +172,6 @@ if {[info exists ::env(VIEW_SPEF)] || $clock_nets > 0} {
   puts "No clock tree, clocks ideal"
 }
 
-# A timing model holds arcs against clock ports alone, so the top's AXI
-# clock, generated at its clock gate, would leave the AXI ports without
-# any. The generated clock is removed, and core_clk reaches the AXI
-# registers through the gate.
-if {[llength [get_clocks -quiet axi_clk]] > 0} {
-  delete_generated_clock [get_clocks axi_clk]
-  puts "AXI registers timed on core_clk through their gate"
-}
-
 # Extracted wires for a routed level, estimates before
 if {[info exists ::env(VIEW_SPEF)]} {
   read_spef $::env(VIEW_SPEF)
