@@ -115,11 +115,11 @@ pending rows of run 16 in place. Those rows are now keyed to the items
 they name, so every miss of run 17 that run 16's rows did not name
 failed. The figures are given in the following table, and the pending
 rows were then rewritten to run 17's items and figures. The run was
-not repeated with the new rows. Its DRC deck, gate simulation, levels
-and goals groups had not ended when this record was written, so the
+not repeated with the new rows. Its DRC deck, levels and goals groups
+had not ended when this record was written, so the
 run's verdict and its line in ``signoff.csv`` are not recorded here.
-Equivalence, crossings, macros, power, coverage, the bench, mutants,
-constraints, exceptions and the SDC passed.
+Equivalence, gate simulation, crossings, macros, power, coverage, the
+bench, mutants, constraints, exceptions and the SDC passed.
 
 =================================  ===============  ===============
 Figure, sign-off                   Run 16           Run 17
