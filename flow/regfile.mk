@@ -141,16 +141,44 @@ route-regfile: grt-regfile
 	    flow/scripts/top_detail_route.tcl \
 	  2>&1 | tee $(REGFILE)/7_route.log)
 
-# The last stage reads the final views. The layout keeps the abstract
-# that it was made with, so an abstract that changed is reported here,
-# and sign-off's macros check fails on it.
-FINAL_RUN       := $(subst QUADRANT_VIEWS=$(PLACE_VIEWS),QUADRANT_VIEWS=$(QUADRANT_VIEWS),$(TOP_STAGE_RUN))
+# ------------------------------------------------------------ hold ECO
+# The ECO and the last stage read the final views. Hold is repaired on
+# the routed database, once in each mode, and the new cells are routed
+# with every other wire kept. The extraction runs in a session of its
+# own, because it drops the router's patches from the database in memory.
+REGFILE_SHIFT_SDC := constraints/regfile_shift.sdc
+ECO_RUN           := $(subst QUADRANT_VIEWS=$(PLACE_VIEWS),QUADRANT_VIEWS=$(QUADRANT_VIEWS),$(TOP_STAGE_RUN))
+ECO_SPEF          := $(REGFILE)/8_eco_route.spef
 
-final-regfile: route-regfile views-quadrant $(QUADRANT_GDS)
-	$(call stage,$(REGFILE)/final.gds,$(REGFILE)/7_route.odb $(QUADRANT_GDS) flow/scripts/top_finish.tcl \
-	  flow/scripts/timing.tcl $(REGFILE_SDC) flow/scripts/libraries.tcl $(QUADRANT_LEF) $(QUADRANT_LIBS), \
+#   $(1) mode   $(2) corner   $(3) source database
+eco_pass = ECO_MODE=$(1) ECO_CORNER=$(2) ECO_SOURCE=$(REGFILE)/$(3).odb ECO_SPEF=$(ECO_SPEF) \
+  ECO_DB=$(REGFILE)/8_eco_$(1)_$(2).odb \
+  $(subst SDC_FILE=$(REGFILE_SDC),SDC_FILE=constraints/regfile_$(1).sdc,$(ECO_RUN)) \
+  flow/scripts/top_eco.tcl 2>&1 | tee $(REGFILE)/8_eco_$(1)_$(2).log
+
+.PHONY: eco-regfile
+
+eco-regfile: route-regfile views-quadrant
+	$(call stage,$(REGFILE)/8_eco.odb,$(REGFILE)/7_route.odb flow/scripts/top_extract.tcl \
+	  flow/scripts/rename_nets.tcl flow/scripts/top_eco.tcl flow/scripts/top_eco_route.tcl \
+	  $(REGFILE_SHIFT_SDC) $(QUADRANT_LIBS) $(TOP_STAGE_TCL), \
+	  EXTRACT_SOURCE=$(REGFILE)/7_route.odb EXTRACT_SPEF=$(ECO_SPEF) $(TOP_STAGE_RUN) flow/scripts/top_extract.tcl \
+	    2>&1 | tee $(REGFILE)/8_eco_extract.log && \
+	  $(call eco_pass,func,SS,7_route) && $(call eco_pass,func,FF,8_eco_func_SS) && \
+	  $(call eco_pass,shift,SS,8_eco_func_FF) && $(call eco_pass,shift,FF,8_eco_shift_SS) && \
+	  ECO_SOURCE=$(REGFILE)/8_eco_shift_FF.odb ECO_DB=$(REGFILE)/8_eco.odb \
+	    ROUTE_PASSES=$(TOP_ROUTE_PASSES) ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_ROUTE_RUN) \
+	    flow/scripts/top_eco_route.tcl 2>&1 | tee $(REGFILE)/8_eco_route.log)
+
+# The layout keeps the abstract that it was made with, so an abstract
+# that changed is reported here, and sign-off's macros check fails on it.
+
+final-regfile: eco-regfile views-quadrant $(QUADRANT_GDS)
+	$(call stage,$(REGFILE)/final.gds,$(REGFILE)/8_eco.odb $(QUADRANT_GDS) flow/scripts/top_finish.tcl \
+	  flow/scripts/rename_nets.tcl flow/scripts/timing.tcl $(REGFILE_SDC) flow/scripts/libraries.tcl \
+	  $(QUADRANT_LEF) $(QUADRANT_LIBS), \
 	  { cmp $(PLACE_VIEWS)/quadrant.lef $(QUADRANT_LEF) || echo "The final abstract differs from the one placed on"; } && \
-	  QUADRANT_GDS=$(QUADRANT_GDS) $(FINAL_RUN) flow/scripts/top_finish.tcl 2>&1 | tee $(REGFILE)/final.log)
+	  QUADRANT_GDS=$(QUADRANT_GDS) $(ECO_RUN) flow/scripts/top_finish.tcl 2>&1 | tee $(REGFILE)/final.log)
 
 $(QUADRANT_GDS):
 	@echo "No quadrant GDS at $@: route and stream the quadrant first"; exit 1

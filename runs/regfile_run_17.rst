@@ -110,16 +110,30 @@ quadrant).
 5. Sign-off
 ===========
 
-``signoff run signoff/regfile.toml --record`` ran on run 17 with the
-pending rows of run 16 in place. Those rows are now keyed to the items
-they name, so every miss of run 17 that run 16's rows did not name
-failed. The figures are given in the following table, and the pending
-rows were then rewritten to run 17's items and figures. The run was
-not repeated with the new rows. Its DRC deck, levels and goals groups
-had not ended when this record was written, so the
-run's verdict and its line in ``signoff.csv`` are not recorded here.
-Equivalence, gate simulation, crossings, macros, power, coverage, the
-bench, mutants, constraints, exceptions and the SDC passed.
+``signoff run signoff/regfile.toml --record`` ran on run 17 twice. The
+first run had run 16's pending rows in place, which were then keyed to
+the items that they name, so every miss of run 17 that they did not
+name failed, and it was stopped in its DRC deck. The rows were then
+rewritten to run 17's items and figures, and the second run gave the
+verdict below. Its figures are those of ``runs/signoff.csv``.
+
+::
+
+    OPEN  slack        27 of 36 items passed
+    OPEN  clocks       8 of 13 items passed
+    OPEN  electrical   1 of 13 items passed
+    OPEN  routing      4 of 25 items passed
+    FAIL  drc          3 of 6 items passed
+            fail rule/M4.S.2: 4 of 'Min. horizontal spacing between M4 : 40nm' at (266.28, 4.19) ...
+            fail rule/M7.AUX.3: 2 of 'M7 may not bend' at (266.94, 5.30) ...
+            fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (257.89, 3.66)
+    SIGNOFF FAIL regfile (not signed off): 21 passed; failed: drc; open: routing, ir, lvs,
+    slack, clocks, electrical, levels
+
+The deck's seven markers lie at the router's violations in the south
+strip, and no pending row named them. Equivalence, gate simulation,
+crossings, macros, power, coverage, the bench, mutants, constraints,
+exceptions, the SDC and the outline goals passed.
 
 =================================  ===============  ===============
 Figure, sign-off                   Run 16           Run 17

@@ -11,7 +11,7 @@ file mkdir $reports
 source flow/scripts/libraries.tcl
 read_liberty -corner slow $views_dir/quadrant_ss.lib
 read_liberty -corner fast $views_dir/quadrant_ff.lib
-read_db $build_dir/7_route.odb
+read_db $build_dir/8_eco.odb
 source flow/scripts/timing.tcl
 
 set ::clock_tree_built 1
@@ -32,21 +32,7 @@ check_placement -verbose
 global_connect
 
 # ------------------------------------------------------------ net names
-# A Verilog module cannot hold a net and an instance of one name, and the
-# channel clock branches' hub and leaf nets carry their buffers' names
-# (run 12b), so those nets are renamed.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    if {![$net rename ${name}_net]} {
-      error "net $name cannot be renamed"
-    }
-    incr renamed
-  }
-}
-puts "Nets renamed off instance names: $renamed"
+source flow/scripts/rename_nets.tcl
 
 # Extraction drops the router's patches, so the database and the DEF
 # for the GDS are written before it.
