@@ -262,6 +262,15 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Drop        Overflow   D
 17     clock tree              -222.3      -22.74       not run     -          -       not read
 17     global route, two       -291.5 (a)  -71.28 (a)   not run     0          -       not read
        repair rounds
+17     detailed route, eight   -307.5 (b)  not read     not run     0          140     not read
+       passes, finished
+17     sign-off                -307.5      -46.71       2.19%       0          140     not read
+18a    hold ECO, signed off    -308.3      -51.79       2.19%       0          86      not read
+       (r)
+18b    hold ECO, signed off    -309.1      -47.33       2.19%       0          67      not read
+       (r)
+18     hold ECO, signed off    -309.2      -54.22       2.19%       0          94      not read
+       (r)
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
 (a) On the router's wires, with both corners loaded, for run 4 before
@@ -299,7 +308,13 @@ by make from synthesis on quadrant run 19's final views. (p) Run 15's
 netlist and floorplan built by make on quadrant run 20's final views; its
 global route ended without overflow after 33 rounds. (q) Built by make
 from synthesis on a new machine, on quadrant run 20 rebuilt there; its
-global route ended without overflow after 25 rounds.
+global route ended without overflow after 25 rounds. (r) The hold ECO
+on run 17's routed database, four passes of one mode and one corner
+each, then a route of the changed nets; sign-off figures. Run 18a
+leaves out of the FF passes every endpoint with less than 60 ps of
+setup slack at SS, run 18b every endpoint whose repair would cost more
+than its setup slack at SS, and run 18 none. Runs 18b and 18 also
+repair slew and capacitance at SS.
 
 Run 4 takes its quadrant views from the routed quadrant, timed with its 
 tree. Its hold after the tree was -92.0 ps at FF. The records are listed
@@ -336,6 +351,8 @@ Record                         Subject
 ``regfile_run_17.rst``         Run 17: rebuilt by make on a new machine,
                                the hold reported before the global route
                                stage's cut
+``regfile_run_18.rst``         Runs 18a, 18b and 18: the hold ECO on run 17's
+                               route, one mode and one corner a pass
 =============================  ===============================================
 
 ``regfile_5_place.png`` shows the placed top of run 17: quadrants in

@@ -19,15 +19,15 @@ regfile,bench_cycles,2792
 regfile,bench_dispatch_rate_pct,100
 regfile,bench_merged_dispatch_rate_pct,75.19
 regfile,bench_operand_latency_cycles,5
-regfile,cell_area_um2,5348.83
+regfile,cell_area_um2,5593.66
 regfile,core_area_um2,93825.2
 regfile,die_area_um2,95292.3
 regfile,excepted_endpoints,0
 regfile,exceptions,2
-regfile,hold_slack_ns,-0.224097
+regfile,hold_slack_ns,-0.006822
 regfile,period_ns,0.943
-regfile,power_mw,471.324
-regfile,setup_slack_ns,-0.864275
+regfile,power_mw,470.881
+regfile,setup_slack_ns,-0.309232
 regfile,synth_cells,27916
-regfile,timed_endpoints,28654
-regfile,wire_length_um,727628
+regfile,timed_endpoints,28663
+regfile,wire_length_um,718819

@@ -21,7 +21,7 @@ The picture shows the routed quadrant of run 20 (`runs/README.rst`),
 drawn layers M2 to M6: the four macro columns in black and the wiring in
 grey and green. Its placement is in `runs/quadrant_place.png`, the placed
 top of run 17 in `runs/regfile_5_place.png`, and the top's routed GDS of
-run 17, with the quadrant merged, in `runs/regfile_route.png`.
+run 18, with the quadrant merged, in `runs/regfile_route.png`.
 
 ## Status
 
@@ -53,18 +53,22 @@ open. An ECO of Vt swaps alone is the flow's last stage, because ECOs
 that add cells either detoured rerouted nets (run 17) or did not route
 clean (run 20).
 
-Top run 17 (`runs/regfile_run_17.rst`) is built by `make` from
-synthesis on the rebuilt quadrant, carried to GDS and signed off. Its
-global route ends without overflow after 25 rounds with no detour
-through M7, and setup at SS reads -307.5 ps, where run 16 read
--864.3 ps. Sign-off also reads hold misses in both modes at every
-corner, worst -72.0 ps at FF on scan inputs of the scoreboard, 140
-router violations with 19 LVS shorts, slew over the limit at 761 pins,
-and a VDD drop of 2.19% against the top's share of 2.0%. Flat timing on
-the two final netlists checks setup and hold at both corners and reads
--403.6 ps of setup and -48.1 ps of hold at SS, and -72.0 ps of hold at
-FF. The scan shift simulation and the flat bench last ran on top run
-16, where both passed with an operand latency of 5 cycles.
+Top run 18 (`runs/regfile_run_18.rst`) is run 17, built by `make` from
+synthesis on the rebuilt quadrant, with the hold ECO stage that now
+follows the detailed route. The ECO repairs hold on the routed database
+in four passes of one mode and one corner each, as sign-off times them,
+and routes the changed nets. Sign-off reads hold met at SS and TT in
+both modes and -6.8 ps at FF on 13 endpoints, where run 17 read -72.0
+ps at FF and -43.8 ps at SS. Setup at SS reads -309.2 ps, on the uniform
+load data of the farthest quadrant, and 604 endpoints miss, against 537
+before the ECO. The route leaves 94 router violations with 9 LVS shorts,
+most of them in the south strip below quadrant 2. Port skew (196.7 ps),
+clock pin slew at 19 pins, slew at 67 pins and a VDD drop of 2.19%
+against the top's share of 2.0% stay open. Flat timing on the two final
+netlists reads -410.9 ps of setup and -7.1 ps of hold at SS, and -10.7
+ps of hold at FF. The scan shift simulation and the flat bench pass on
+run 18's and quadrant run 20's final netlists, the bench with an
+operand latency of 5 cycles.
 
 The targets and the figures measured so far are given below. Each figure
 names the run that produced it.
@@ -72,18 +76,18 @@ names the run that produced it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, quadrant | 1.06 GHz, WNS >= 0 | -118.3 ps signed off after the ECO of Vt swaps (879 of 12,756 endpoints, run 20); -89.5 ps in run 17 | `signoff run`, `runs/quadrant_run_20.rst`, runs 17 and 20 |
-| Core clock at SS, top | 1.06 GHz, WNS >= 0 | -307.5 ps signed off (537 of 11,023 endpoints, quadrant 0's uniform load data into the load queue), -864.3 ps in run 16; flat -403.6 ps (top run 17, quadrant run 20) | `signoff run`, `make flat-timing`, `runs/regfile_run_17.rst`, top run 17 |
-| Hold at FF, and at SS | no violation | quadrant -10.7 ps at FF signed off in both modes (run 20, 8 endpoints, most of them scan inputs), met at SS; top -71.8 ps at FF and -34.5 ps at SS signed off in func, -72.0 and -43.8 ps in shift (run 17, scan inputs into the scoreboard, scan hops into the AXI slave); flat -72.0 ps at FF and -48.1 ps at SS in func, -72.0 and -48.9 ps in shift (top run 17, quadrant run 20) | `signoff run`, `make flat-timing`, quadrant run 20, top run 17 |
-| Routing | clean on M1 to M6, every third M6 track free | quadrant: no router violation, signed off (run 20; run 19: 12); top: global route without overflow after 25 rounds, 140 violations after a route capped at eight passes, signed off (run 17; run 16: 75) | `signoff run`, `runs/quadrant_run_20.rst`, `runs/regfile_run_17.rst` |
-| Clock skew at the port registers | at most 47 ps | quadrant 79.6 ps at SS signed off (run 20, 24 of 4,878 port registers), 53.9 ps in run 17; top 195.1 ps (run 17, 131 of 426), 339.0 ps in run 16 | `signoff run`, quadrant runs 17 and 20, top runs 16 and 17 |
+| Core clock at SS, top | 1.06 GHz, WNS >= 0 | -309.2 ps signed off (604 of 11,023 endpoints, quadrant 0's uniform load data into the load queue), -307.5 ps before the hold ECO (run 17); flat -410.9 ps (top run 18, quadrant run 20) | `signoff run`, `make flat-timing`, `runs/regfile_run_18.rst`, top run 18 |
+| Hold at FF, and at SS | no violation | quadrant -10.7 ps at FF signed off in both modes (run 20, 8 endpoints, most of them scan inputs), met at SS; top -6.8 ps at FF in both modes (run 18, 13 endpoints in the scoreboard), met at SS and TT, where run 17 read -72.0 ps at FF and -43.8 ps at SS; flat -10.7 ps at FF and -7.1 ps at SS in both modes (top run 18, quadrant run 20) | `signoff run`, `make flat-timing`, quadrant run 20, top run 18 |
+| Routing | clean on M1 to M6, every third M6 track free | quadrant: no router violation, signed off (run 20; run 19: 12); top: global route without overflow after 25 rounds, 94 violations after the hold ECO's route of eight passes, signed off (run 18; run 17: 140) | `signoff run`, `runs/quadrant_run_20.rst`, `runs/regfile_run_18.rst` |
+| Clock skew at the port registers | at most 47 ps | quadrant 79.6 ps at SS signed off (run 20, 24 of 4,878 port registers), 53.9 ps in run 17; top 196.7 ps (run 18, 119 of 426), 195.1 ps in run 17 | `signoff run`, quadrant runs 17 and 20, top runs 17 and 18 |
 | AXI clock | 530 MHz, divided | constrained as a generated clock on the gate | `constraints/` |
 | Uncertainty | 28 ps setup, 8 ps hold | in every SDC | `constraints/` |
-| SLVT share | at most 25% of cells | quadrant 5.02%, top 4.71%, flat 4.96% on final databases | `make check-vt`, quadrant run 20, top run 16 |
+| SLVT share | at most 25% of cells | quadrant 5.02%, top 5.27%, flat 5.07% on final databases | `make check-vt`, quadrant run 20, top run 18 |
 | Starting utilization | 53% | quadrant 52.8% at the floorplan | `doc/plan.rst` section 9.5 |
 | Channels | at most 12 um | 12.000 um | `make check-floorplan-top` |
 | Static drop, quadrant share | 1.0% per rail | 0.58% worst rail signed off | `signoff run`, run 20 |
-| Static drop, top share | 2.0% per rail | 2.19% VDD (over) signed off, VSS met; 2.07% VDD in run 16 | `signoff run`, top run 17 |
-| Operand latency | at most 7 cycles | 5 cycles on RTL, and on the final netlists of both levels | bench `+test=workload`, `make flat-bench`, top run 16 and quadrant run 20 |
+| Static drop, top share | 2.0% per rail | 2.19% VDD (over) signed off, VSS met | `signoff run`, top run 18 |
+| Operand latency | at most 7 cycles | 5 cycles on RTL, and on the final netlists of both levels | bench `+test=workload`, `make flat-bench`, top run 18 and quadrant run 20 |
 | Dispatch rate, conflict-free | 100% | 100% | bench `+test=workload` |
 | Dispatch rate, merged reads | reported | 75.19% (three collectors) | bench `+test=workload` |
 | Quadrant power, workload at TT | reported | 108.9 mW | `signoff run`, run 20 |
@@ -144,7 +148,7 @@ checks the floorplan and scan rules. Other targets:
 | `make eco-quadrant`, `make finish-quadrant`, `make gds-quadrant` | Timing ECO on the routed database, filler, final database, netlist, SPEF and GDS |
 | `make views-quadrant` | The quadrant's abstract and its SS, TT and FF timing views, one corner a session |
 | `make views-early` | Early views of the quadrant's globally routed database, for a top placed with `TOP_PLACE_VIEWS=early` |
-| `make place-regfile`, `make cts-regfile`, `make route-regfile`, `make final-regfile` | The top through the same stages, with the quadrant's final views and GDS |
+| `make place-regfile`, `make cts-regfile`, `make route-regfile`, `make eco-regfile`, `make final-regfile` | The top through the same stages, with the quadrant's final views and GDS; its ECO repairs hold on the routed database, one mode and one corner a pass |
 | `make check-floorplan` | Floorplan and scan rules on the placed quadrant |
 | `make checks` | Scan shift simulation, four-state reset simulation, Vt mix and the top's floorplan figures |
 | `make flat-timing`, `make flat-bench` | Timing across both levels with each quadrant's SPEF at its instance path, and the bench on the flat netlist |
