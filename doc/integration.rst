@@ -158,6 +158,8 @@ must be present where the SDCs are read.
 
 In the functional mode ``scan_enable`` is left free in the flow, so that
 hold is repaired on the shift paths as well, and sign-off holds it low.
+The top's ECO stage repairs hold on the routed database once for each
+mode and corner, one corner a session, as sign-off times it.
 In the shift mode the enable is held high at the scan flip-flops' enable
 pins rather than at the port, so that every clock gate still passes the
 clock, and the top's AXI registers and ports are timed on ``core_clk``.

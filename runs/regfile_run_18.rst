@@ -173,7 +173,17 @@ passes with an operand latency of 5 cycles. The top's SLVT share is
 5. Open
 =======
 
-Sign-off of run 18 reads SIGNOFF18. The slack, clock, electrical,
+The first sign-off of run 18 failed on the items that run 17's rows did
+not name: setup at FF (-0.5 ps on one endpoint), two M4 spacing markers
+of the deck, and the capacitance row, under which nothing failed any
+more. With the rows rewritten to run 18's items it reads:
+
+::
+
+    SIGNOFF OPEN regfile (not signed off): 21 passed; open: routing, ir, drc, lvs,
+    slack, clocks, electrical, levels
+
+The slack, clock, electrical,
 routing, LVS and drop items that stay open are listed in
 ``signoff/pending``. The worst setup path, quadrant 0's uniform load
 data to the load queue, is wire across half the die and no ECO mends

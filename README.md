@@ -91,9 +91,9 @@ names the run that produced it.
 | Dispatch rate, conflict-free | 100% | 100% | bench `+test=workload` |
 | Dispatch rate, merged reads | reported | 75.19% (three collectors) | bench `+test=workload` |
 | Quadrant power, workload at TT | reported | 108.9 mW | `signoff run`, run 20 |
-| Block power, workload at TT | reported | 471.3 mW (each quadrant with its own run's figure) | `signoff run`, top run 16 |
+| Block power, workload at TT | reported | 470.9 mW (each quadrant with its own run's figure) | `signoff run`, top run 18 |
 | Quadrant cells | about 26,000 | 35,413 synthesized | `make synth-quadrant`, runs 10 and 17 |
-| Top cells | about 16,000 | 27,916 synthesized | `make synth-regfile`, top run 16 |
+| Top cells | about 16,000 | 27,916 synthesized | `make synth-regfile`, top runs 16 and 17 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
 | Mutants, quadrant draw | 85% and 70% | 28 of 30, 19 of 20 | `signoff run`, runs 10 and 17 |
 | Mutants, top draw | 85% and 70% | 30 of 30, 20 of 20 (one control mutant equivalent) | `signoff run`, top run 16 |
