@@ -39,8 +39,8 @@ read_spef $::env(ECO_SPEF)
 
 # The ports' reference register is the one nearest the mean clock
 # arrival when the SDC is read, so the SDC is read again on the
-# extracted wires, as sign-off reads it. Read on the wires of the
-# placement, it chose a register 28 ps earlier at FF.
+# extracted wires, as sign-off reads it. Read before the SPEF, on pin
+# loads alone, it chose a register 28 ps earlier at FF.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
