@@ -120,7 +120,9 @@ The ECO's passes of run 18 read as follows, each on its own corner:
     shift FF, repaired       setup   6551.9 ps  |  hold     10.0 ps   (138 hold buffers)
 
 The route of the changed nets took 35 min at twelve threads and peaked
-at 25.1 GB. Its passes read:
+at 25.1 GB. ``make`` rebuilt the stage once more after a comment in its
+script changed, and its database came out byte for byte the same, so
+the finish stage was not rerun. Its passes read:
 
 ::
 
