@@ -167,7 +167,8 @@ lint:
 	  $(REGFILE_RTL) tb/fakeregfile_128x64.sv scripts/lint_cells.sv
 
 # CI places the quadrant globally and checks constraints, taps and the
-# floorplan rules there, with the top at its synthesized netlist. The
+# floorplan rules there, with the top at its synthesized netlist, and
+# shows the spacing check failing on its damaged layout. The
 # bench stands once for both levels, so mutants run at the top alone,
 # where they are drawn over every module. Coverage runs from RTL freeze.
 SIGNOFF        := signoff run -j $(THREADS)
@@ -178,6 +179,7 @@ ci: gpl-quadrant synth-regfile
 	$(SIGNOFF) signoff/quadrant.toml --early $(QUADRANT)/5_1_global_place.odb --out build/ci/quadrant_early
 	$(SIGNOFF) signoff/regfile.toml --early $(REGFILE)/synth.v --out build/ci/regfile_early
 	BUILD_DIR=$(QUADRANT) CHECK_DB=$(QUADRANT)/5_1_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory test-spacing
 
 # Every level to GDS, then the sign-off command and the project's own
 # checks. Each runs even when an earlier one fails, and the target fails

@@ -9,6 +9,8 @@ QUADRANT_DB       ?= $(QUADRANT)/final.odb
 REGFILE_DB        ?= $(REGFILE)/final.odb
 QUADRANT_NETLIST  ?= $(QUADRANT)/final.v
 REGFILE_NETLIST   ?= $(REGFILE)/final.v
+QUADRANT_LAYOUT   ?= $(QUADRANT)/final.gds
+REGFILE_LAYOUT    ?= $(REGFILE)/final.gds
 CHECKS_DIR        ?= build/checks
 
 CHECK_OPENROAD    := openroad -exit -no_init -threads 2
@@ -17,11 +19,11 @@ KIT_MODELS        := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS       := $(foreach flavour,R L SL,$(CHECKS_DIR)/cells/asap7_$(flavour).v)
 
 .PHONY: checks check-scan-shift check-scan-shift-quadrant check-scan-shift-regfile \
-        check-reset-x check-vt check-floorplan-top \
-        test-checks test-scan-shift test-reset-x test-vt test-floorplan-top test-flat-timing \
-        test-placement
+        check-reset-x check-vt check-floorplan-top check-spacing check-spacing-quadrant \
+        check-spacing-regfile test-checks test-scan-shift test-reset-x test-vt test-floorplan-top \
+        test-flat-timing test-placement test-spacing
 
-checks: check-scan-shift check-reset-x check-vt check-floorplan-top
+checks: check-scan-shift check-reset-x check-vt check-floorplan-top check-spacing
 
 # ------------------------------------------------------------ cell models
 # The kit ships RVT models alone. Each flavour gets a copy with its own
@@ -112,6 +114,24 @@ check-floorplan-top:
 	  SDC_FILE=$(REGFILE_SDC) VT_FLAVOURS="$(TOP_VT)" $(if $(REGFILE_SPEF),REGFILE_SPEF=$(REGFILE_SPEF)) \
 	  $(CHECK_TIMEOUT) $(CHECK_OPENROAD) scripts/check_floorplan_top.tcl
 
+# ------------------------------------------------------------ metal spacing
+# Every gap under 18 nm on M1 to M3 in the whole GDS, at edges of any
+# length, which the deck of the sign-off command does not test at short
+# edges (scripts/check_spacing.py). The top's GDS holds the quadrants.
+SPACING_THREADS   := 8
+
+check-spacing: check-spacing-quadrant check-spacing-regfile
+
+check-spacing-quadrant:
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_TIMEOUT) $(PYTHON_EXE) scripts/check_spacing.py $(QUADRANT_LAYOUT) \
+	  $(CHECKS_DIR)/spacing_quadrant.rpt $(SPACING_THREADS)
+
+check-spacing-regfile:
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_TIMEOUT) $(PYTHON_EXE) scripts/check_spacing.py $(REGFILE_LAYOUT) \
+	  $(CHECKS_DIR)/spacing_regfile.rpt $(SPACING_THREADS)
+
 # ------------------------------------------------------------ failing cases
 # Each check is run on a damaged copy of a placed input, which must fail
 # with the fault named. The copies live in the build folder.
@@ -129,7 +149,8 @@ define expect_failure
 	fi
 endef
 
-test-checks: test-scan-shift test-reset-x test-vt test-floorplan-top test-flat-timing test-placement
+test-checks: test-scan-shift test-reset-x test-vt test-floorplan-top test-flat-timing test-placement \
+             test-spacing
 
 test-scan-shift: $(CELL_MODELS)
 	@mkdir -p $(CASES_DIR)
@@ -193,3 +214,13 @@ test-placement:
 	done
 	$(call expect_failure,$(CASES_DIR)/sdc_undelayed.log,unconstrained endpoints: 1)
 	@grep -E "$(NOT_FOUND)" $(CASES_DIR)/sdc_port_misnamed.log
+
+# A stub whose 18 nm end stands 16 nm from a long M2 wire, and two M3
+# ends 10 nm apart
+test-spacing:
+	@mkdir -p $(CASES_DIR)
+	$(PYTHON_EXE) tests/cases/spacing_short_edge.py $(CASES_DIR)/spacing_short_edge.gds
+	! $(PYTHON_EXE) scripts/check_spacing.py $(CASES_DIR)/spacing_short_edge.gds \
+	  $(CASES_DIR)/spacing_short_edge.rpt 1 > $(CASES_DIR)/spacing_short_edge.log 2>&1
+	$(call expect_failure,$(CASES_DIR)/spacing_short_edge.log,FAIL  M2: gaps under 18 nm: 1)
+	$(call expect_failure,$(CASES_DIR)/spacing_short_edge.log,FAIL  M3: gaps under 18 nm: 1)

@@ -148,15 +148,25 @@ checks the floorplan and scan rules. Other targets:
 | `make eco-quadrant`, `make finish-quadrant`, `make gds-quadrant` | Timing ECO on the routed database, filler, final database, netlist, SPEF and GDS |
 | `make views-quadrant` | The quadrant's abstract and its SS, TT and FF timing views, one corner a session |
 | `make views-early` | Early views of the quadrant's globally routed database, for a top placed with `TOP_PLACE_VIEWS=early` |
-| `make place-regfile`, `make cts-regfile`, `make route-regfile`, `make eco-regfile`, `make final-regfile` | The top through the same stages, with the quadrant's final views and GDS; its ECO repairs hold on the routed database, one mode and one corner a pass |
+| `make place-regfile`, `make cts-regfile`, `make route-regfile`, `make eco-regfile`, `make repair-regfile`, `make final-regfile` | The top through the same stages, with the quadrant's final views and GDS; its ECO repairs hold on the routed database, one mode and one corner a pass, and the route repair routes again, in rounds, the nets at the router's remaining violations |
 | `make check-floorplan` | Floorplan and scan rules on the placed quadrant |
-| `make checks` | Scan shift simulation, four-state reset simulation, Vt mix and the top's floorplan figures |
+| `make checks` | Scan shift simulation, four-state reset simulation, Vt mix, the top's floorplan figures, and the metal spacing of both levels' GDS (`make check-spacing`) |
 | `make flat-timing`, `make flat-bench` | Timing across both levels with each quadrant's SPEF at its instance path, and the bench on the flat netlist |
 | `make signoff` | Every level to GDS, then `signoff run` at both levels and all the checks above |
 | `make views-regfile`, `make handoff` | The top's abstract and timing views, then the views, netlists, parasitics, GDS, SDCs, pin order, port budgets and macro power of both levels in `build/handoff/<level>/`, as described in `doc/integration.rst` |
 
 `make test-checks` shows each of the project's own checks failing on a
 damaged input kept in `tests/cases/`.
+
+`make check-spacing` stands in for the sign-off command where its DRC
+deck cannot serve the design. That deck tests the least spacing of M1,
+M2 and M3 (18 nm) only between edges longer than 36 nm, and its wider
+spacings for shorter edges leave out a gap between a short edge and a
+long one. On a die as large as the top it also runs on a fifth of the
+10 um windows. The check measures every gap under 18 nm on M1 to M3,
+at edges of any length, over the whole GDS of each level, and fails on
+any. The item stays open in `signoff/pending` for as long as the deck
+leaves these gaps out.
 
 `build/` may be a link to a cache folder. Every stage rebuilds when the
 content of its inputs changes.
