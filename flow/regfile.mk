@@ -170,15 +170,35 @@ eco-regfile: route-regfile views-quadrant
 	    ROUTE_PASSES=$(TOP_ROUTE_PASSES) ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_ROUTE_RUN) \
 	    flow/scripts/top_eco_route.tcl 2>&1 | tee $(REGFILE)/8_eco_route.log)
 
+# ------------------------------------------------------------ route repair
+# The route and the ECO's route stop after a fixed number of passes and
+# leave violations, which break the kit's spacing rules in the GDS (top
+# run 18: 94). The nets that the last report names are routed again, in
+# rounds, until the router reports none. The router stops a round early
+# once it is clean.
+REPAIR_ROUNDS   := 3
+REPAIR_PASSES   := 19
+
+.PHONY: repair-regfile
+
+repair-regfile: eco-regfile
+	$(call stage,$(REGFILE)/8_repair.odb,$(REGFILE)/8_eco.odb $(REGFILE)/reports/8_eco_drc.rpt \
+	  flow/scripts/top_route_repair.tcl, \
+	  REPAIR_SOURCE=$(REGFILE)/8_eco.odb REPAIR_DRC=$(REGFILE)/reports/8_eco_drc.rpt \
+	    REPAIR_DB=$(REGFILE)/8_repair.odb REPAIR_ROUNDS=$(REPAIR_ROUNDS) ROUTE_PASSES=$(REPAIR_PASSES) \
+	    ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_ROUTE_RUN) flow/scripts/top_route_repair.tcl \
+	  2>&1 | tee $(REGFILE)/8_repair.log)
+
 # The layout keeps the abstract that it was made with, so an abstract
 # that changed is reported here, and sign-off's macros check fails on it.
 
-final-regfile: eco-regfile views-quadrant $(QUADRANT_GDS)
-	$(call stage,$(REGFILE)/final.gds,$(REGFILE)/8_eco.odb $(QUADRANT_GDS) flow/scripts/top_finish.tcl \
+final-regfile: repair-regfile views-quadrant $(QUADRANT_GDS)
+	$(call stage,$(REGFILE)/final.gds,$(REGFILE)/8_repair.odb $(QUADRANT_GDS) flow/scripts/top_finish.tcl \
 	  flow/scripts/rename_nets.tcl flow/scripts/timing.tcl $(REGFILE_SDC) flow/scripts/libraries.tcl \
 	  $(QUADRANT_LEF) $(QUADRANT_LIBS), \
 	  { cmp $(PLACE_VIEWS)/quadrant.lef $(QUADRANT_LEF) || echo "The final abstract differs from the one placed on"; } && \
-	  QUADRANT_GDS=$(QUADRANT_GDS) $(ECO_RUN) flow/scripts/top_finish.tcl 2>&1 | tee $(REGFILE)/final.log)
+	  FINISH_SOURCE=$(REGFILE)/8_repair.odb QUADRANT_GDS=$(QUADRANT_GDS) $(ECO_RUN) flow/scripts/top_finish.tcl \
+	    2>&1 | tee $(REGFILE)/final.log)
 
 $(QUADRANT_GDS):
 	@echo "No quadrant GDS at $@: route and stream the quadrant first"; exit 1

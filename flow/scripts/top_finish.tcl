@@ -11,7 +11,7 @@ file mkdir $reports
 source flow/scripts/libraries.tcl
 read_liberty -corner slow $views_dir/quadrant_ss.lib
 read_liberty -corner fast $views_dir/quadrant_ff.lib
-read_db $build_dir/8_eco.odb
+read_db $::env(FINISH_SOURCE)
 source flow/scripts/timing.tcl
 
 set ::clock_tree_built 1

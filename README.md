@@ -138,7 +138,8 @@ It runs the bench, coverage and mutants through `signoff` at both levels,
 places the quadrant through global placement (stopping on an
 unconstrained endpoint, a constraint that matches nothing or an
 unconnected supply pin), runs `signoff run --early` on both levels and
-checks the floorplan and scan rules. Other targets:
+checks the floorplan and scan rules, and shows the metal spacing check
+failing on its damaged layout. Other targets:
 
 | Target | Result |
 |---|---|
