@@ -279,5 +279,8 @@ is recorded in the README with the run that produced it.
 The design is not signed off. No level has passed sign-off, and the
 open items of each level, with the runs that measured them, are listed
 in the Status section of the README and in sign-off's list of pending
-items. The hand-off files are made from the current final databases and
+items. The sign-off command's DRC deck does not test gaps under 18 nm on
+M1 to M3 at short edges, and on the top it reads a fifth of the die's
+windows, so the project's spacing check (``make check-spacing``)
+measures every such gap over each level's whole GDS. The hand-off files are made from the current final databases and
 carry their open items.
