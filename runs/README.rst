@@ -353,6 +353,8 @@ Record                         Subject
                                stage's cut
 ``regfile_run_18.rst``         Runs 18a, 18b and 18: the hold ECO on run 17's
                                route, one mode and one corner a pass
+``regfile_run_19.rst``         Run 19: gaps under the least spacing in run
+                               18's GDS, the route repair after the ECO
 =============================  ===============================================
 
 ``regfile_5_place.png`` shows the placed top of run 17: quadrants in

@@ -70,15 +70,15 @@ ps of hold at FF. The scan shift simulation and the flat bench pass on
 run 18's and quadrant run 20's final netlists, the bench with an
 operand latency of 5 cycles.
 
-The router's violations leave gaps under the kit's least spacing of
-18 nm on M2 and M3 in the top's GDS, which the sign-off command's deck
-does not test at short edges. The top's flow now has a route repair
-stage after the hold ECO (`make repair-regfile`), which routes the
-nets at the router's violations again until it reports none, and the
-spacing check `make check-spacing` measures both GDS files whole. The
-quadrant's GDS of run 20, rebuilt by `make`, has no such gap. The top
-has not yet been built through the route repair, so the figures of
-run 18 above stand for it.
+The spacing check `make check-spacing` measures both GDS files whole,
+at edges of any length, where the sign-off command's deck leaves out
+short edges. Top run 18's GDS, rebuilt by `make`, has 3 gaps under the
+kit's least spacing of 18 nm on M2 and 4 on M3, each at a violation that
+the router left (`runs/regfile_run_19.rst`), and quadrant run 20's has
+none. The top's flow now has a route repair stage after the hold ECO
+(`make repair-regfile`), which routes the nets at the router's
+violations again until it reports none. The top has not yet been
+built through it, so the figures of run 18 above stand for the top.
 
 The targets and the figures measured so far are given below. Each figure
 names the run that produced it.
