@@ -71,6 +71,31 @@ database.
 3. Results
 ==========
 
-The first round took the 75 signal nets of run 18's 94 violations. Its
-first pass, which routes them again, took 10 min and read 960
-violations at a peak of 24.5 GB.
+The first round took the 75 signal nets of run 18's 94 violations and
+ended 42 min after the stage started, at twelve threads, with a peak
+of 28.9 GB. Its passes read as follows; the router's log has no
+pass 14:
+
+::
+
+    pass      0    1    2   3   4   5   6   7   8   9  10
+            960  170  126  54  46  46  19  16  16   7   7
+    pass     11   12   13  15  16  17  18  19
+              6    6    6   6   4   4   3   3
+
+The second round took the three signal nets of the three violations
+left, and was stopped in its first pass when the session that ran it
+ended, so run 19 has no repaired database, GDS or sign-off yet.
+
+4. Open
+=======
+
+- The second round of the route repair, then the finish stage, the
+  spacing check and ``signoff run`` on run 19. ``make final-regfile``
+  resumes from the ECO's database.
+- Whether the repair keeps hold at FF and setup at SS where run 18 had
+  them, since it changes the wires of the repaired nets, is not yet
+  read.
+- The sign-off deck's gaps at short edges stay open in
+  ``signoff/pending`` with a ``tool:`` reason, and ``make
+  check-spacing`` stands in for as long as the deck leaves them out.

@@ -77,8 +77,10 @@ kit's least spacing of 18 nm on M2 and 4 on M3, each at a violation that
 the router left (`runs/regfile_run_19.rst`), and quadrant run 20's has
 none. The top's flow now has a route repair stage after the hold ECO
 (`make repair-regfile`), which routes the nets at the router's
-violations again until it reports none. The top has not yet been
-built through it, so the figures of run 18 above stand for the top.
+violations again until it reports none. Its first round took run 18's
+94 violations to 3 in twenty passes (run 19). Its second round, the
+finish and sign-off have not yet run, so the figures of run 18 above
+stand for the top.
 
 The targets and the figures measured so far are given below. Each figure
 names the run that produced it.
