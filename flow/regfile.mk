@@ -189,15 +189,30 @@ repair-regfile: eco-regfile
 	    ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_ROUTE_RUN) flow/scripts/top_route_repair.tcl \
 	  2>&1 | tee $(REGFILE)/8_repair.log)
 
+# ------------------------------------------------------------ pin access
+# Top run 19's repair ended at three shorts to VDD, from cells under the
+# supply via stacks in the south strip. Those cells move clear of the
+# stacks, and their nets are routed again.
+ACCESS_ROUNDS   := 2
+
+.PHONY: access-regfile
+
+access-regfile: repair-regfile
+	$(call stage,$(REGFILE)/8_access.odb,$(REGFILE)/8_repair.odb flow/scripts/top_pin_access.tcl, \
+	  ACCESS_SOURCE=$(REGFILE)/8_repair.odb ACCESS_DB=$(REGFILE)/8_access.odb ACCESS_ROUNDS=$(ACCESS_ROUNDS) \
+	    ROUTE_PASSES=$(REPAIR_PASSES) ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(TOP_ROUTE_RUN) \
+	    flow/scripts/top_pin_access.tcl \
+	  2>&1 | tee $(REGFILE)/8_access.log)
+
 # The layout keeps the abstract that it was made with, so an abstract
 # that changed is reported here, and sign-off's macros check fails on it.
 
-final-regfile: repair-regfile views-quadrant $(QUADRANT_GDS)
-	$(call stage,$(REGFILE)/final.gds,$(REGFILE)/8_repair.odb $(QUADRANT_GDS) flow/scripts/top_finish.tcl \
+final-regfile: access-regfile views-quadrant $(QUADRANT_GDS)
+	$(call stage,$(REGFILE)/final.gds,$(REGFILE)/8_access.odb $(QUADRANT_GDS) flow/scripts/top_finish.tcl \
 	  flow/scripts/rename_nets.tcl flow/scripts/timing.tcl $(REGFILE_SDC) flow/scripts/libraries.tcl \
 	  $(QUADRANT_LEF) $(QUADRANT_LIBS), \
 	  { cmp $(PLACE_VIEWS)/quadrant.lef $(QUADRANT_LEF) || echo "The final abstract differs from the one placed on"; } && \
-	  FINISH_SOURCE=$(REGFILE)/8_repair.odb QUADRANT_GDS=$(QUADRANT_GDS) $(ECO_RUN) flow/scripts/top_finish.tcl \
+	  FINISH_SOURCE=$(REGFILE)/8_access.odb QUADRANT_GDS=$(QUADRANT_GDS) $(ECO_RUN) flow/scripts/top_finish.tcl \
 	    2>&1 | tee $(REGFILE)/final.log)
 
 $(QUADRANT_GDS):
