@@ -282,5 +282,6 @@ in the Status section of the README and in sign-off's list of pending
 items. The sign-off command's DRC deck does not test gaps under 18 nm on
 M1 to M3 at short edges, and on the top it reads a fifth of the die's
 windows, so the project's spacing check (``make check-spacing``)
-measures every such gap over each level's whole GDS. The hand-off files are made from the current final databases and
-carry their open items.
+measures every such gap over each level's whole GDS. It finds none in
+quadrant run 20 or top run 19. The hand-off files are made from the
+current final databases and carry their open items.

@@ -271,6 +271,8 @@ Run    Stage reached           WNS (ps)    TNS (ns)     Drop        Overflow   D
        (r)
 18     hold ECO, signed off    -309.2      -54.22       2.19%       0          94      not read
        (r)
+19     pin access, signed off  -308.6      -54.88       2.19%       0          0       not read
+       (s)
 =====  ======================  ==========  ===========  ==========  =========  ======  ==========
 
 (a) On the router's wires, with both corners loaded, for run 4 before
@@ -314,7 +316,9 @@ each, then a route of the changed nets; sign-off figures. Run 18a
 leaves out of the FF passes every endpoint with less than 60 ps of
 setup slack at SS, run 18b every endpoint whose repair would cost more
 than its setup slack at SS, and run 18 none. Runs 18b and 18 also
-repair slew and capacitance at SS.
+repair slew and capacitance at SS. (s) Run 18's ECO database, then the route
+repair's three rounds (3 violations left) and the pin access stage,
+which moved four cells clear of a supply via stack; sign-off figures.
 
 Run 4 takes its quadrant views from the routed quadrant, timed with its 
 tree. Its hold after the tree was -92.0 ps at FF. The records are listed
@@ -354,7 +358,8 @@ Record                         Subject
 ``regfile_run_18.rst``         Runs 18a, 18b and 18: the hold ECO on run 17's
                                route, one mode and one corner a pass
 ``regfile_run_19.rst``         Run 19: gaps under the least spacing in run
-                               18's GDS, the route repair after the ECO
+                               18's GDS, the route repair and pin access
+                               stages after the ECO
 =============================  ===============================================
 
 ``regfile_5_place.png`` shows the placed top of run 17: quadrants in

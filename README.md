@@ -70,17 +70,21 @@ ps of hold at FF. The scan shift simulation and the flat bench pass on
 run 18's and quadrant run 20's final netlists, the bench with an
 operand latency of 5 cycles.
 
-The spacing check `make check-spacing` measures both GDS files whole,
-at edges of any length, where the sign-off command's deck leaves out
-short edges. Top run 18's GDS, rebuilt by `make`, has 3 gaps under the
-kit's least spacing of 18 nm on M2 and 4 on M3, each at a violation that
-the router left (`runs/regfile_run_19.rst`), and quadrant run 20's has
-none. The top's flow now has a route repair stage after the hold ECO
-(`make repair-regfile`), which routes the nets at the router's
-violations again until it reports none. Its first round took run 18's
-94 violations to 3 in twenty passes (run 19). Its second round, the
-finish and sign-off have not yet run, so the figures of run 18 above
-stand for the top.
+Top run 19 (`runs/regfile_run_19.rst`) is run 18 with two stages
+after the hold ECO. The route repair (`make repair-regfile`) routes the
+nets at the router's violations again, in rounds, and took run 18's 94
+violations to 3. Those three were shorts to VDD from four cells under a
+supply via stack in the south strip. The pin access stage (`make
+access-regfile`) moved them clear of the stack and routed their nets
+again, and the route ends with no violation. Its `signoff run` reads
+SIGNOFF OPEN, with 25 checks passed and none failed. It finds no routing,
+DRC or LVS error on the top, where run 18 had 94 router violations, 9
+LVS shorts and 2 DRC markers. The spacing check `make check-spacing`,
+which measures every gap under the kit's 18 nm on M1 to M3 over the
+whole GDS, finds none in either level's GDS, where run 18's top GDS had
+3 on M2 and 4 on M3. Timing, skew, slew and drop read as in run 18:
+setup -308.6 ps at SS, hold -6.6 ps at FF on 11 endpoints, port skew
+196.6 ps, slew at 67 pins and a VDD drop of 2.19%.
 
 The targets and the figures measured so far are given below. Each figure
 names the run that produced it.
@@ -88,22 +92,22 @@ names the run that produced it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, quadrant | 1.06 GHz, WNS >= 0 | -118.3 ps signed off after the ECO of Vt swaps (879 of 12,756 endpoints, run 20); -89.5 ps in run 17 | `signoff run`, `runs/quadrant_run_20.rst`, runs 17 and 20 |
-| Core clock at SS, top | 1.06 GHz, WNS >= 0 | -309.2 ps signed off (604 of 11,023 endpoints, quadrant 0's uniform load data into the load queue), -307.5 ps before the hold ECO (run 17); flat -410.9 ps (top run 18, quadrant run 20) | `signoff run`, `make flat-timing`, `runs/regfile_run_18.rst`, top run 18 |
-| Hold at FF, and at SS | no violation | quadrant -10.7 ps at FF signed off in both modes (run 20, 8 endpoints, most of them scan inputs), met at SS; top -6.8 ps at FF in both modes (run 18, 13 endpoints in the scoreboard), met at SS and TT, where run 17 read -72.0 ps at FF and -43.8 ps at SS; flat -10.7 ps at FF and -7.1 ps at SS in both modes (top run 18, quadrant run 20) | `signoff run`, `make flat-timing`, quadrant run 20, top run 18 |
-| Routing | clean on M1 to M6, every third M6 track free | quadrant: no router violation, signed off (run 20; run 19: 12); top: global route without overflow after 25 rounds, 94 violations after the hold ECO's route of eight passes, signed off (run 18; run 17: 140) | `signoff run`, `runs/quadrant_run_20.rst`, `runs/regfile_run_18.rst` |
-| Clock skew at the port registers | at most 47 ps | quadrant 79.6 ps at SS signed off (run 20, 24 of 4,878 port registers), 53.9 ps in run 17; top 196.7 ps (run 18, 119 of 426), 195.1 ps in run 17 | `signoff run`, quadrant runs 17 and 20, top runs 17 and 18 |
+| Core clock at SS, top | 1.06 GHz, WNS >= 0 | -308.6 ps signed off (run 19, 649 of 11,023 endpoints, quadrant 0's uniform load data into the load queue), -309.2 ps in run 18, -307.5 ps before the hold ECO (run 17); flat -410.8 ps (top run 19, quadrant run 20) | `signoff run`, `make flat-timing`, `runs/regfile_run_18.rst`, top runs 18 and 19 |
+| Hold at FF, and at SS | no violation | quadrant -10.7 ps at FF signed off in both modes (run 20, 8 endpoints, most of them scan inputs), met at SS; top -6.6 ps at FF in both modes (run 19, 11 endpoints in the scoreboard; run 18: -6.8 ps), met at SS and TT, where run 17 read -72.0 ps at FF and -43.8 ps at SS; flat -10.7 ps at FF in both modes, and -7.4 ps (functional) and -6.5 ps (shift) at SS (top run 19, quadrant run 20) | `signoff run`, `make flat-timing`, quadrant run 20, top runs 18 and 19 |
+| Routing | clean on M1 to M6, every third M6 track free | quadrant: no router violation, signed off (run 20; run 19: 12); top: global route without overflow after 25 rounds, no router violation after the route repair and pin access stages, signed off (run 19; run 18: 94 after the hold ECO's route) | `signoff run`, `runs/quadrant_run_20.rst`, `runs/regfile_run_19.rst` |
+| Clock skew at the port registers | at most 47 ps | quadrant 79.6 ps at SS signed off (run 20, 24 of 4,878 port registers), 53.9 ps in run 17; top 196.6 ps (run 19, 119 of 426), 196.7 ps in run 18 | `signoff run`, quadrant runs 17 and 20, top runs 18 and 19 |
 | AXI clock | 530 MHz, divided | constrained as a generated clock on the gate | `constraints/` |
 | Uncertainty | 28 ps setup, 8 ps hold | in every SDC | `constraints/` |
 | SLVT share | at most 25% of cells | quadrant 5.02%, top 5.27%, flat 5.07% on final databases | `make check-vt`, quadrant run 20, top run 18 |
 | Starting utilization | 53% | quadrant 52.8% at the floorplan | `doc/plan.rst` section 9.5 |
 | Channels | at most 12 um | 12.000 um | `make check-floorplan-top` |
 | Static drop, quadrant share | 1.0% per rail | 0.58% worst rail signed off | `signoff run`, run 20 |
-| Static drop, top share | 2.0% per rail | 2.19% VDD (over) signed off, VSS met | `signoff run`, top run 18 |
+| Static drop, top share | 2.0% per rail | 2.19% VDD (over) signed off, VSS met | `signoff run`, top runs 18 and 19 |
 | Operand latency | at most 7 cycles | 5 cycles on RTL, and on the final netlists of both levels | bench `+test=workload`, `make flat-bench`, top run 18 and quadrant run 20 |
 | Dispatch rate, conflict-free | 100% | 100% | bench `+test=workload` |
 | Dispatch rate, merged reads | reported | 75.19% (three collectors) | bench `+test=workload` |
 | Quadrant power, workload at TT | reported | 108.9 mW | `signoff run`, run 20 |
-| Block power, workload at TT | reported | 470.9 mW (each quadrant with its own run's figure) | `signoff run`, top run 18 |
+| Block power, workload at TT | reported | 470.9 mW (each quadrant with its own run's figure) | `signoff run`, top runs 18 and 19 |
 | Quadrant cells | about 26,000 | 35,413 synthesized | `make synth-quadrant`, runs 10 and 17 |
 | Top cells | about 16,000 | 27,916 synthesized | `make synth-regfile`, top runs 16 and 17 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
@@ -161,7 +165,7 @@ failing on its damaged layout. Other targets:
 | `make eco-quadrant`, `make finish-quadrant`, `make gds-quadrant` | Timing ECO on the routed database, filler, final database, netlist, SPEF and GDS |
 | `make views-quadrant` | The quadrant's abstract and its SS, TT and FF timing views, one corner a session |
 | `make views-early` | Early views of the quadrant's globally routed database, for a top placed with `TOP_PLACE_VIEWS=early` |
-| `make place-regfile`, `make cts-regfile`, `make route-regfile`, `make eco-regfile`, `make repair-regfile`, `make final-regfile` | The top through the same stages, with the quadrant's final views and GDS; its ECO repairs hold on the routed database, one mode and one corner a pass, and the route repair routes again, in rounds, the nets at the router's remaining violations |
+| `make place-regfile`, `make cts-regfile`, `make route-regfile`, `make eco-regfile`, `make repair-regfile`, `make access-regfile`, `make final-regfile` | The top through the same stages, with the quadrant's final views and GDS; its ECO repairs hold on the routed database, one mode and one corner a pass, the route repair routes again, in rounds, the nets at the router's remaining violations, and the pin access stage moves cells whose nets stay shorted to a supply clear of its via stack |
 | `make check-floorplan` | Floorplan and scan rules on the placed quadrant |
 | `make checks` | Scan shift simulation, four-state reset simulation, Vt mix, the top's floorplan figures, and the metal spacing of both levels' GDS (`make check-spacing`) |
 | `make flat-timing`, `make flat-bench` | Timing across both levels with each quadrant's SPEF at its instance path, and the bench on the flat netlist |
